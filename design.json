@@ -1,0 +1,37 @@
+{
+  "top": "roseburg_swc",
+  "files": [
+    "rtl/swc_pkg.sv",
+    "rtl/swc_sram_256x128.sv",
+    "rtl/swc_sram_256x32.sv",
+    "rtl/swc_clock_gate.sv",
+    "rtl/swc_sync.sv",
+    "rtl/swc_reset_sync.sv",
+    "rtl/swc_hash.sv",
+    "rtl/swc_unhash.sv",
+    "rtl/swc_port.sv",
+    "rtl/swc_crossbar.sv",
+    "rtl/swc_victim.sv",
+    "rtl/swc_bank.sv",
+    "rtl/swc_stream_table.sv",
+    "rtl/swc_flush_queue.sv",
+    "rtl/swc_release_queue.sv",
+    "rtl/swc_csr.sv",
+    "rtl/roseburg_swc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.9, "target_ns": 0.9},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "tb/swc_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": ["An efficient adaptive block pinning for multicore architectures"]}
+}

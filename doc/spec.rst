@@ -1,0 +1,331 @@
+Roseburg-SWC specification
+==========================
+
+Roseburg-SWC holds the tags and the replacement state of an SSD's sector write
+cache. The NVMe command processor looks pages up in it on the host port, and
+the flash back end on the back-end port. A page is 32 KB, eight 4 KB sectors.
+The cache holds 8,192 pages in eight banks of 256 sets by four ways. The
+sector data lives in the buffer manager's slots, so every way records the slot
+that holds its page. The engine answers each request with the slot to use,
+sends dirty pages to the back end on the flush port and returns freed slots to
+the buffer manager on the release port.
+
+The block is one flat level, ``roseburg_swc``, implemented in ASAP7 and timed
+at 1.11 GHz (900 ps) at the slow corner. Ports, words and registers are
+specified in doc/interface.rst, and the rules that the buffer manager and the
+back end must keep are in doc/integration.rst.
+
+Address mapping
+---------------
+
+Every page maps to exactly one bank, one set and one tag through an invertible
+linear hash. With ``t = lpn[31:11]``:
+
+============  ===============================================
+Field         Value
+============  ===============================================
+tag (21 b)    ``lpn[31:11]``
+set (8 b)     ``lpn[10:3] ^ t[7:0] ^ t[15:8]``
+bank (3 b)    ``lpn[2:0] ^ t[2:0] ^ t[18:16]``
+============  ===============================================
+
+Each output bit is an XOR of at most three inputs, two gate levels. The
+inverse takes ``lpn[31:11]`` from the tag and undoes the two XORs, so the
+engine rebuilds a victim's page number from its tag, set and bank. A testbench
+that wants two pages in one set picks the tag, set and bank and applies the
+inverse. The tag field of a way is 22 bits wide, so that a four-bank build
+(tag ``lpn[31:10]``) fits too.
+
+Set image
+---------
+
+A set is one 288-bit image: four 64-bit ways in the bank's two 256x128 macros
+(ways 0 and 1 in the first, 2 and 3 in the second) and 32 bits of replacement
+state in the bank's 256x32 macro. The three macros share one address, the set.
+
+=======  ========  ===========================================================
+Bits     Field     Meaning
+=======  ========  ===========================================================
+[21:0]   tag       page tag
+[29:22]  valid     valid sectors; a way with no valid sector is invalid
+[37:30]  dirty     dirty sectors, always a subset of valid
+[53:38]  slot      buffer slot of the page
+[57:54]  owner     owner stream
+[58]     owned     the owner field holds (0 after a hot set cancelled it)
+[59]     flushed   a FLUSH entry that leaves the slot with the way may still be read
+=======  ========  ===========================================================
+
+=======  =========  ==========================================================
+Bits     Field      Meaning
+=======  =========  ==========================================================
+[2:0]    plru       tree pseudo-LRU bits
+[6:3]    handoff    write misses in the window towards a handoff, saturating
+[12:7]   hot_count  write misses in the window towards a hot set, saturating
+[20:13]  window     writes to the set in the current window
+[24:21]  hot_stream stream for which the set is hot
+[25]     hot        the set is hot
+=======  =========  ==========================================================
+
+The pseudo-LRU tree has a root bit ``plru[0]`` and a bit for each pair
+(``plru[1]`` for ways 0 and 1, ``plru[2]`` for ways 2 and 3). The victim is way
+0 or 1 when ``plru[0]`` is 0, and way 2 or 3 otherwise; within the pair the
+bit names the way (0 for the even way). Touching way ``w`` points the root at
+the other pair and the pair bit at the other way of the pair. From the tree we
+derive an order of all four ways: the victim, its pair partner, the way that
+the other pair's bit names, and its partner. "Least recently used first" means
+the first way in that order that qualifies. Only host requests (WRITE, and
+READ_CHECK hits on the host port) touch the tree.
+
+Operations
+----------
+
+Every request looks its page up in its set. A way hits when its tag matches
+and it has a valid sector. The response reports the page's valid and dirty
+sectors and its slot after the operation.
+
+WRITE
+^^^^^
+
+A WRITE that hits merges in place: the mask is added to the valid and dirty
+sectors, the way keeps its slot, and the response is ``HIT`` with the way's
+slot. The spare stays with the command processor. A hit merges even in a set
+that is hot for the writing stream.
+
+A WRITE that misses counts as a write miss in the set (see Replacement) and
+then looks for a way, in this order:
+
+1. If the set is hot for the stream, it takes no way.
+2. An invalid way, lowest index first, if the stream may allocate.
+3. The least recently used way, whatever its owner, if the handoff counter has
+   reached its threshold and the stream may allocate. The counter clears.
+4. A valid way that no stream owns, clean ones first, then least recently
+   used, if the stream may allocate.
+5. A way that the stream owns, clean ones first, then least recently used.
+6. Otherwise it takes no way.
+
+A stream may allocate when its occupancy plus its WRITEs in flight is below
+its quota (``QUOTA[s]``). This is decided at issue (see Pipeline). Steps 2 to 4
+change the way's owner to the writing stream, so they are the ones the quota
+limits. Step 5 keeps the stream's occupancy as it is.
+
+The way taken gets the page's tag, valid and dirty equal to the mask, the
+spare slot, owner the stream and ``owned`` set, and the response is ``ALLOC``
+with ``spare_taken`` set. When no way is taken the response is ``BYPASS`` and
+the command processor sends the sectors straight to flash.
+
+If the page has a queued dirty victim (a hand-over entry in the flush queue),
+the WRITE miss uses it instead of the spare:
+
+- With a way, the write takes the entry's slot back (``RECLAIM``). The way
+  gets that slot, valid = entry mask, flagged entries' masks and write mask,
+  dirty = entry mask and write mask, and ``flushed`` set if a FLUSH entry of
+  the page is still queued. The entry is cancelled. The spare is not taken.
+- Without a way, the write merges its mask into the entry and answers
+  ``QUEUED`` with the entry's slot. The entry then programs the new sectors
+  too. This keeps the flash copy in order where a bypass would race the queued
+  entry.
+
+So a page has at most one copy inside the block, and a page never waits at
+issue because it cannot allocate.
+
+READ_CHECK
+^^^^^^^^^^
+
+If a way hits, the response is ``HIT`` with the way's valid and dirty sectors
+and slot. Otherwise, if the flush queue holds entries of the page, the response
+is ``QUEUED``: valid is the OR of their masks, dirty the OR of the hand-over
+entries' masks, and the slot is theirs. Otherwise it is ``MISS``. READ_CHECK
+changes nothing except the pseudo-LRU bits on a host hit.
+
+FLUSH
+^^^^^
+
+If a way hits, the masked dirty sectors are pushed as one flush entry with
+``hand_over`` clear, they become clean, and the way's ``flushed`` bit is set.
+If no masked sector is dirty, nothing is pushed and nothing changes. The
+response is ``HIT`` with the masks after the operation. Without a hit the
+response is ``MISS`` and nothing is pushed.
+
+INVALIDATE
+^^^^^^^^^^
+
+INVALIDATE is also the back end's word that it is done with the page's slot.
+If any flush entry of the page is still queued, it answers ``BUSY`` and changes
+nothing. Otherwise, on a hit, it clears the masked sectors that are clean,
+never a dirty one, and clears ``flushed``. A way left with no valid sector is
+freed and its slot released. The response is ``HIT`` with the masks after
+the operation, or ``MISS``.
+
+Freeing a way
+^^^^^^^^^^^^^
+
+A way that is evicted or freed gives up its slot exactly once:
+
+- with dirty sectors, a hand-over flush entry (the dirty mask, the slot, the
+  owner, ``hand_over`` set);
+- clean with ``flushed`` set, a hand-over entry with an empty mask, since the
+  back end may still read the slot for an earlier FLUSH entry;
+- otherwise, a release of the slot.
+
+Replacement
+-----------
+
+Replacement follows the block-ownership scheme of "An efficient adaptive block
+pinning for multicore architectures" (section 4), with the stream in place of
+the core. A stream replaces only ways it owns, and a stream that owns no way of
+a full set misses without allocating. Two counters per set, like CT1 and CT2
+of section 4.3 of that paper, move ownership when a set misses often.
+
+Every WRITE to a set counts as an access of the window. Every WRITE miss
+increments the handoff counter (saturating at 15) and, while the set is not
+hot, the hot counter (saturating at 63), before the way is chosen.
+
+- Handoff: when the handoff counter has reached ``HANDOFF_THRESHOLD`` (not 0)
+  and the missing stream may allocate, the miss takes the set's least recently
+  used way, evicts it and owns it, and the counter clears. This is how a
+  stream that owns too little gets a way from a stream that does not use it.
+- Hot set: when the hot counter reaches ``HOT_THRESHOLD`` (not 0), the set
+  becomes hot for the stream whose miss reached it. Every way that the stream
+  owns loses its ownership (``owned`` clears), so other streams may replace
+  it, and the stream's write misses in the set take no way until the window
+  ends. The hot counter clears. The miss that made the set hot already takes
+  no way.
+- Window: when the window count reaches ``WINDOW`` after a write's own update,
+  the handoff and hot counters and the window count clear and the set stops
+  being hot.
+
+Quota
+-----
+
+A stream's occupancy is the number of ways whose owner is the stream with
+``owned`` set. Its writes in flight are its WRITEs that were issued and have
+not returned. Lowering a quota below the occupancy only stops new allocations.
+A stream therefore never goes past its quota except through a quota write that
+lowers it.
+
+Flush queue and release queue
+-----------------------------
+
+The flush queue has 24 entries and sends them in the order in which they were
+pushed. The release queue has 24 entries too. Space is reserved when a request
+is issued (one entry in each queue) and returned when it completes, so neither
+queue overflows. Sixteen entries are thus in normal use and eight cover the
+requests in flight. Each queue sends at most one entry per cycle.
+
+An entry can be moved to its port at the earliest 4 cycles after it was
+pushed. That keeps the slot rule of doc/integration.rst and gives every
+request that was already in flight when the entry was pushed time to
+return. An entry of a page with a request in flight (pinned at issue) is not
+moved to the port either. A hand-over entry may be cancelled or merged into
+only while it is in the queue, and never once it is offered. A request whose
+page matches the entry on the port, or the entry that is moving there, is held
+at issue until the back end has taken it.
+
+Ordering rules
+--------------
+
+1. Requests on one bank are applied one at a time, in issue order. When both
+   ports offer one bank in a cycle, the bank's round-robin arbiter takes one.
+2. Dirty data leaves the block only through the flush port, and no request
+   drops a dirty sector.
+3. A READ_CHECK finds every sector still inside the block, in a way or in the
+   flush queue. A sector taken by the back end is the back end's.
+4. Every slot leaves the block once, on the release port or with a hand-over
+   entry, and never while a FLUSH entry that leaves it with the way may still
+   be read.
+5. No queue overflows, and a stream goes past its quota only by a quota write.
+6. A slot named in a response is not named on the flush or release port
+   earlier than 4 cycles after that response.
+
+Pipeline
+--------
+
+Latency counts rising edges from the edge that completes the request
+handshake to the edge at which the requester samples the response.
+
+====  ===========  ======  ====================================================
+Edge  Stage        Place   Work
+====  ===========  ======  ====================================================
+0     accept       port    request registered
+1     issue        hub     hash, opcode check, arbitration, reservations, queue match, quota
+2     bank entry   bank    transport, set match against sets in flight, SRAM read or write-back
+3     lookup       bank    tag compare, victim selection, replacement and counter update, merge
+4     return       hub     response into the port's output register, queue and stream updates
+5                  user    response sampled
+====  ===========  ======  ====================================================
+
+Without contention a request's response is sampled 5 edges after it was
+accepted, against the specification's bound of six. Once issued, a request
+never stalls, so a request issued at edge ``I`` returns at edge ``I+3`` and its
+response is sampled at edge ``I+4``. A request waits at issue while the other
+port holds its bank, while its bank has no write-back space, while the queues
+have no room to reserve, or while its page matches the offered flush entry.
+Each port takes a new request in every cycle in which its request register
+can issue.
+
+The quota decision of a WRITE issued at edge ``I`` sees the occupancy after
+every return up to edge ``I-1`` and counts as in flight the stream's WRITEs
+issued at edges ``I-3`` to ``I-1``.
+
+The SRAMs are single-ported and every request reads and then writes its set,
+so each bank keeps a write-back buffer of four set images, coalesced by set.
+A bank reads the SRAM only for a set that is not already in flight. Otherwise
+the newest image is forwarded from the lookup register or the buffer, and the
+SRAM port is free that cycle to write the oldest buffered image. Same-set
+requests therefore run back to back through the lookup register's forwarding
+path, which is the design's critical loop. A bank takes a new set in
+consecutive cycles only until its four buffered images are used, and then one
+new set every two cycles. Requests on different banks run at two per cycle
+when each bank sees a new set at most every other cycle and each queue gets at
+most one entry per cycle. Other patterns are contention, and the testbench
+measures them.
+
+The flush-queue view of a request is taken at issue, three cycles before its
+lookup. Entries pushed, cancelled or merged into by the three lookups before
+it in the same bank are missing from that view, and the bank adds them from a
+record of its own recent queue changes. Only the page's own bank ever changes
+entries of that page, so that record is complete.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs the whole cache. ``reg_clk`` runs only the register front end.
+The register port crosses into the core with a four-phase request and
+acknowledge, each synchronized by two flops, while the address and data are
+held stable. The configuration and counters live in the core domain.
+
+Each reset is asserted asynchronously and released through its own
+synchronizer. The flops behind it reset synchronously, because ASAP7's scan
+flop has no asynchronous reset. The request ready outputs, ``csr_ack`` and the
+valid outputs (``host_rsp_valid``, ``be_rsp_valid``, ``flush_valid``,
+``release_valid``) are gated by the asynchronously asserted reset itself, so no
+transfer completes at the edge on which a reset arrives. Clock-gate enables are
+forced on during reset, so gated registers are cleared too.
+
+``rst_n`` alone clears the whole core domain, including the cache contents,
+the queues and the configuration. Dirty data is lost, so the system flushes
+before a reset. After release every bank writes all 256 sets invalid, which
+takes 256 cycles. Until that sweep is done, ``host_req_ready`` and
+``be_req_ready`` stay low, ``flush_valid`` and ``release_valid`` stay low, and a
+register access waits without ``csr_ack``. The core side clears its
+acknowledge and read data only after it has seen the request fall, and its
+read-data register has no reset, so a core reset in mid-read can only delay an
+access, which the core then performs again.
+
+``reg_rst_n`` alone clears only the register front end and drops ``csr_ack``.
+An access that the core has already taken completes in the core, and the cache
+and configuration are not touched. The register side's address and data
+holding flops have no reset, so a request that the core sees after a
+register-side reset still carries the values that were sent.
+
+======  ===========================================  =======================
+Mode    Clocks                                       Settings
+======  ===========================================  =======================
+func    ``clk`` 900 ps, ``reg_clk`` 10 ns, unrelated  ``scan_en`` 0, ``test_mode`` 0
+shift   ``clk`` and ``reg_clk``, each 10 ns           ``scan_en`` 1, ``test_mode`` 1
+======  ===========================================  =======================
+
+Full scan uses 16 chains, 0 to 14 on ``clk`` and 15 on ``reg_clk``, balanced
+within each domain and stitched by location after global placement. Every flop
+is a scan flop except the reset synchronizers, which ``test_mode`` bypasses.
+Clock gates take their test enable from ``scan_en``.
