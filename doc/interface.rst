@@ -135,7 +135,7 @@ response, into the slot that the response names. The buffer manager takes a
 per-slot lock when it sees such a response (WRITE or READ_CHECK) and finishes
 that access before it lets the back end read the slot or gives the slot out
 again. The engine never names a slot on the flush port or the release port
-earlier than 4 cycles after a response that named it (see doc/integration.rst).
+earlier than 4 cycles after a response that named it (see the integration notes, Slot ordering).
 
 Flush entry
 -----------

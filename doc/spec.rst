@@ -12,8 +12,8 @@ the buffer manager on the release port.
 
 The block is one flat level, ``roseburg_swc``, implemented in ASAP7 and timed
 at 1.11 GHz (900 ps) at the slow corner. Ports, words and registers are
-specified in doc/interface.rst, and the rules that the buffer manager and the
-back end must keep are in doc/integration.rst.
+specified in the interface document, and the rules that the buffer manager and
+the back end must keep are in the integration notes.
 
 Address mapping
 ---------------
@@ -55,16 +55,16 @@ Bits     Field     Meaning
 [59]     flushed   a FLUSH entry that leaves the slot with the way may still be read
 =======  ========  ===========================================================
 
-=======  =========  ==========================================================
-Bits     Field      Meaning
-=======  =========  ==========================================================
-[2:0]    plru       tree pseudo-LRU bits
-[6:3]    handoff    write misses in the window towards a handoff, saturating
-[12:7]   hot_count  write misses in the window towards a hot set, saturating
-[20:13]  window     writes to the set in the current window
-[24:21]  hot_stream stream for which the set is hot
-[25]     hot        the set is hot
-=======  =========  ==========================================================
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+[2:0]    plru        tree pseudo-LRU bits
+[6:3]    handoff     write misses in the window towards a handoff, saturating
+[12:7]   hot_count   write misses in the window towards a hot set, saturating
+[20:13]  window      writes to the set in the current window
+[24:21]  hot_stream  stream for which the set is hot
+[25]     hot         the set is hot
+=======  ==========  ==========================================================
 
 The pseudo-LRU tree has a root bit ``plru[0]`` and a bit for each pair
 (``plru[1]`` for ways 0 and 1, ``plru[2]`` for ways 2 and 3). The victim is way
@@ -117,7 +117,7 @@ If the page has a queued dirty victim (a hand-over entry in the flush queue),
 the WRITE miss uses it instead of the spare:
 
 - With a way, the write takes the entry's slot back (``RECLAIM``). The way
-  gets that slot, valid = entry mask, flagged entries' masks and write mask,
+  gets that slot, valid = entry mask, the masks of the page's FLUSH entries and the write mask,
   dirty = entry mask and write mask, and ``flushed`` set if a FLUSH entry of
   the page is still queued. The entry is cancelled. The spare is not taken.
 - Without a way, the write merges its mask into the entry and answers
@@ -213,7 +213,7 @@ queue overflows. Sixteen entries are thus in normal use and eight cover the
 requests in flight. Each queue sends at most one entry per cycle.
 
 An entry can be moved to its port at the earliest 4 cycles after it was
-pushed. That keeps the slot rule of doc/integration.rst and gives every
+pushed. That keeps the slot rule of the integration notes and gives every
 request that was already in flight when the entry was pushed time to
 return. An entry of a page with a request in flight (pinned at issue) is not
 moved to the port either. A hand-over entry may be cancelled or merged into
@@ -318,14 +318,182 @@ and configuration are not touched. The register side's address and data
 holding flops have no reset, so a request that the core sees after a
 register-side reset still carries the values that were sent.
 
-======  ===========================================  =======================
-Mode    Clocks                                       Settings
-======  ===========================================  =======================
-func    ``clk`` 900 ps, ``reg_clk`` 10 ns, unrelated  ``scan_en`` 0, ``test_mode`` 0
-shift   ``clk`` and ``reg_clk``, each 10 ns           ``scan_en`` 1, ``test_mode`` 1
-======  ===========================================  =======================
+======  =============================================  ==================================
+Mode    Clocks                                         Settings
+======  =============================================  ==================================
+func    ``clk`` 900 ps, ``reg_clk`` 10 ns, unrelated   ``scan_en`` 0, ``test_mode`` 0
+shift   ``clk`` and ``reg_clk``, each 10 ns            ``scan_en`` 1, ``test_mode`` 1
+======  =============================================  ==================================
 
 Full scan uses 16 chains, 0 to 14 on ``clk`` and 15 on ``reg_clk``, balanced
 within each domain and stitched by location after global placement. Every flop
 is a scan flop except the reset synchronizers, which ``test_mode`` bypasses.
 Clock gates take their test enable from ``scan_en``.
+
+Floorplan
+---------
+
+The block is an L, and the buffer manager takes the northeast notch. We built
+the outline from the macros up, because they are two thirds of what is
+placed. At eight banks there are 24 of them:
+
+===================  =====  ===============  ==========
+Macro                Count  Size (um)        Area (um2)
+===================  =====  ===============  ==========
+``fakeram_256x128``  16     16.72 x 84       22,472
+``fakeram7_256x32``  8      8.36 x 42        2,809
+Total                24                      25,281
+===================  =====  ===============  ==========
+
+All signal pins of a macro are on one long edge (84 um, or 42 um) in M4,
+which runs horizontally in ASAP7. The macros therefore stand upright (R0 or
+MY). Turned by 90 degrees, their M4 pins would have to leave against the
+layer direction.
+
+A bank is one tile. Its two 256x128 macros face each other across a logic
+channel of about 24 um, the west one mirrored so that both pin edges face the
+channel, and the bank's 256x32 stands in the channel. The tile is
+2 x 16.72 + 24 = 57.4 um wide, which we round to 58 um, and 84 um of macro
+plus an 8 um strip for the bank's entry and return registers at its hub end
+make it 92 um high. A set's 256-bit row thus stays inside one tile, and the
+lookup logic sits between the two pin edges.
+
+The first outline packs eight tiles around a hub strip about 58 um high that
+runs along the south edge and holds the ports, the crossbar and the queues.
+Above the strip a row of four tiles spans the full width, 4 x 58 = 232 um,
+which leaves about 8 um to spare in a 240 um wide box. Two more rows of two
+tiles form the west arm, 2 x 58 = 116 um, so the arm is 120 um wide. The
+south arm is 58 + 92 = 150 um high including the strip, and the whole box is
+150 + 2 x 92 = 334 um, which we round to 340 um. For this outline:
+
+- bounding box 240 x 340 = 81,600 um2
+- notch (240 - 120) x (340 - 150) = 120 x 190 = 22,800 um2, 28% of the box
+- L area 81,600 - 22,800 = 58,800 um2
+- utilization (25,281 + 12,000) / 58,800 = 63%, macros included, with the
+  standard cells estimated at 12,000 um2
+
+The farthest tile, at the top of the west arm, is about 330 um of wire from
+the hub. That is one cycle of transport each way, which the bank entry and
+return stages provide.
+
+Host, register, clock, reset and scan pins are on the west edge at the hub
+strip and just above it. Back-end and flush pins are on the south edge, with
+the flush queue behind them, and release pins are on the inner edges of the
+notch near its corner, closest to the buffer manager. Signals are routed on M1
+to M7. M8 and M9 carry only power.
+
+The outline above is a starting point. At RTL freeze it is set again from the
+synthesized area for a starting utilization of 62%, after a floorplan-only
+run has placed all 24 macros by script in it and globally routed their nets.
+The outline never grows after that.
+
+Power
+-----
+
+The macros draw most of the power. At the memory release's figures they take
+16 x 3.5 + 8 x 1.2 = 56.0 + 9.6 = 65.6 mW. We estimate about 40 mW for the
+logic, so the block draws about 105 mW at the typical corner, which is
+105 / 0.7 = 150 mA at 0.7 V. All of these are estimates. The memory views are
+typical-only, and the logic figure will be replaced by one from the workload
+run's activity.
+
+The static drop limit is 2.5% per rail, 0.025 x 0.7 V = 17.5 mV on VDD and the
+same on VSS. The block is one level, so the limit is not shared out inside it.
+
+The grid has three parts:
+
+- M1 rails along the standard-cell rows
+- M5 and M6 straps, with an M5 strap over the M4 supply pins of each macro,
+  which M5 crosses at right angles and reaches by vias
+- an M8 and M9 mesh on top
+
+We analyze the drop from the chip's bump sites, one per rail every 50 um in
+each direction, with the source points on the M9 straps under each bump. A
+source on each M9 strap would hide the drop along M9. Over the 58,800 um2 of
+the L that is about 58,800 / 2,500 = 24 bumps per rail, so each carries about
+150 / 24 = 6 mA on average.
+
+Sizes and margins
+-----------------
+
+The lookup path sets the clock. It starts at the SRAM clock pin and ends at
+the lookup register, and at the slow corner it is budgeted as follows. The
+SRAM figure is 218 ps from the typical-only view, raised by 10%, so the whole
+budget is an estimate until placed timing replaces it.
+
+=============================================  ======
+Step                                           ps
+=============================================  ======
+SRAM clock to output (218 ps + 10%)            240
+Wire from the macro pins                       40
+Forwarding mux                                 30
+Tag compare                                    90
+Victim selection                               120
+Update and merge fan-out                       90
+Setup                                          20
+Setup uncertainty                              27
+OCV, 5% of the 610 ps path                     31
+Total                                          688
+Left of the 900 ps period                      212
+=============================================  ======
+
+The SRAM clock pins are taken from an early branch of the clock tree, 50 to
+100 ps ahead of the bank's registers. That helps this path and the macro's
+50 ps input hold, and it is not counted above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Item
+     - Size
+     - Why
+   * - Lookup latency
+     - 5 cycles of the 6 allowed
+     - A request is accepted at edge 0, issued at 1, enters its bank at 2, is
+       looked up at 3 and returns at 4, and the requester samples the
+       response at edge 5. The sixth cycle is
+       kept for an SRAM output register or a transport stage, and is spent
+       only on evidence from placed timing.
+   * - Flush and release queues
+     - 24 entries each, 16 + 8
+     - Each request reserves one entry in each queue at issue and returns
+       it three cycles later. At an issue edge the requests issued at the
+       three edges before still hold 2 x 3 = 6 entries, and the two being
+       issued take 2 more, so 8 entries cover all requests in flight. The
+       other 16 hold entries that wait for their port.
+   * - Minimum age of a queue entry
+     - 4 cycles
+     - A request in flight when an entry is pushed returns within three
+       cycles, and its response is sampled one edge later. Holding each entry
+       for 4 cycles keeps ordering rule 6 for any response that named the
+       slot.
+   * - Write-back buffer
+     - 4 set images per bank
+     - At one new set every other cycle, the single macro port does one read
+       and one write per new set and is fully used, so the buffer only has to
+       absorb bursts. Four images let a bank take four new sets back to back
+       before it falls to one every two cycles.
+   * - Cells
+     - about 82,000, 12,000 um2
+     - One sign-off run fits about 110,000 synthesized cells on ASAP7 in one
+       level, so the estimate uses 75% of that. Keeping all registers through
+       synthesis adds about 5%. If the first synthesis gives more than
+       105,000 cells, we reconsider the single level.
+   * - Threshold voltage mix
+     - SLVT at most 25% of cells
+     - LVT is the main flavor. RVT is used where slack allows.
+   * - Register access
+     - at most 4 ``reg_clk`` + 4 ``clk`` cycles (about 44 ns)
+     - From the edge that registers ``csr_req``, the request waits up to one
+       ``clk`` cycle for the first synchronizer flop and two more for the
+       synchronizer, and the access takes one. The acknowledge then waits up
+       to one ``reg_clk`` cycle, two for its synchronizer and one for the
+       output register.
+   * - Register crossing
+     - 0.9 ns each way, no hold check
+     - The address, write data and read data cross without synchronizers.
+       They are held stable while the request and the acknowledge pass their
+       two-flop synchronizers, at least two periods of the receiving clock.
+       A bound of one core period on the wire and logic of each crossing
+       path, in both directions, is therefore enough.
