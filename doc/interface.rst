@@ -92,8 +92,10 @@ Code   Operation       Carried by
 =====  ==============  ===============================
 
 Any other code, and an operation on a port that does not carry it, gets an
-``ERROR`` response and changes nothing. A mask of zero is legal. It is handled
-like any other mask, so a WRITE with an empty mask still allocates on a miss.
+``ERROR`` response and changes nothing. A mask of zero is legal. A WRITE with an
+empty mask that misses takes no way (``BYPASS``, or ``QUEUED`` where the
+page's dirty victim is queued), because a way without a valid sector would
+strand its slot.
 
 Response word
 -------------
@@ -125,6 +127,7 @@ Code    Status        Meaning
 ======  ============  ===========================================================
 
 For ``BYPASS``, ``MISS`` and ``ERROR`` the valid, dirty and slot fields are 0.
+For ``BUSY`` the fields are those that a READ_CHECK would report.
 For ``QUEUED`` the valid and dirty fields give the sectors held by the queued
 entries of the page and the slot is theirs. A WRITE answered ``QUEUED`` has
 merged its sectors into the page's queued dirty victim, and the command

@@ -94,7 +94,7 @@ that is hot for the writing stream.
 A WRITE that misses counts as a write miss in the set (see Replacement) and
 then looks for a way, in this order:
 
-1. If the set is hot for the stream, it takes no way.
+1. If the set is hot for the stream, or the mask is empty, it takes no way.
 2. An invalid way, lowest index first, if the stream may allocate.
 3. The least recently used way, whatever its owner, if the handoff counter has
    reached its threshold and the stream may allocate. The counter clears.
@@ -154,7 +154,7 @@ If any flush entry of the page is still queued, it answers ``BUSY`` and changes
 nothing. Otherwise, on a hit, it clears the masked sectors that are clean,
 never a dirty one, and clears ``flushed``. A way left with no valid sector is
 freed and its slot released. The response is ``HIT`` with the masks after
-the operation, or ``MISS``.
+the operation and the page's slot, or ``MISS``.
 
 Freeing a way
 ^^^^^^^^^^^^^
@@ -190,7 +190,8 @@ hot, the hot counter (saturating at 63), before the way is chosen.
   it, and the stream's write misses in the set take no way until the window
   ends. The hot counter clears. The miss that made the set hot already takes
   no way.
-- Window: when the window count reaches ``WINDOW`` after a write's own update,
+- Window: when the window count reaches ``WINDOW`` (or has passed a value that
+  was lowered) after a write's own update,
   the handoff and hot counters and the window count clear and the set stops
   being hot.
 
