@@ -39,6 +39,12 @@ sends the sectors straight to flash. On ``QUEUED`` it writes them into the
 slot of the queued entry. When ``spare_taken`` is 0 the spare slot stays with
 the command processor.
 
+A bypassed write must reach flash ahead of any later flush entry of the same
+page. The command processor therefore completes the flash write of a
+``BYPASS`` before it sends another WRITE of that page, because a later WRITE
+can allocate and its data can leave on the flush port before a slow bypass
+transfer lands.
+
 Back end
 --------
 
@@ -51,7 +57,8 @@ The back end must do the following:
   slot. An entry with an empty mask only hands the slot over.
 - For an entry with ``hand_over`` clear, read the sectors and then send
   INVALIDATE for the page, with an empty mask if no sector is to be dropped.
-  Until then the engine does not release the slot.
+  Until then the engine does not release the slot. Send it only after every
+  FLUSH entry of the page that the back end has taken has been read.
 - Treat ``BUSY`` as "try again later". INVALIDATE answers ``BUSY`` while an
   entry of the page is still queued, and succeeds once the back end has taken
   it.

@@ -272,7 +272,10 @@ The SRAMs are single-ported and every request reads and then writes its set,
 so each bank keeps a write-back buffer of four set images, coalesced by set.
 A bank reads the SRAM only for a set that is not already in flight. Otherwise
 the newest image is forwarded from the lookup register or the buffer, and the
-SRAM port is free that cycle to write the oldest buffered image. Same-set
+SRAM port is free that cycle to write the oldest buffered image. A buffered
+image that a request at bank entry has picked as its source stays in the
+buffer even if it is written back in that cycle, since the lookup still reads
+it. Same-set
 requests therefore run back to back through the lookup register's forwarding
 path, which is the design's critical loop. A bank takes a new set in
 consecutive cycles only until its four buffered images are used, and then one
