@@ -103,7 +103,7 @@ var
   flash: array [Page] of Mask;
 
 
--- Mask helpers
+-- Mask functions
 
 function any(m: Mask): boolean;
 begin

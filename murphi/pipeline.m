@@ -68,7 +68,7 @@ var
   offered: boolean;
 
 
--- Queue helpers
+-- Queue functions
 
 function queue_count(): 0 .. QUEUE_DEPTH;
 var
@@ -153,7 +153,7 @@ begin
 end;
 
 
--- Image helpers
+-- Image functions
 
 function buffered(set: Page): boolean;
 begin
