@@ -1,0 +1,72 @@
+# Layout settings of roseburg_swc, by stage
+
+# Platform
+set platform $::env(PLATFORM_DIR)
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { set lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_256x32.lef]
+# SLVT is left to repair, which swaps it in on late paths only; the specification caps it at
+# a quarter of the cells.
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_256x32.lib
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDFL*}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# Floorplan: a hub strip along the south edge, a row of four bank tiles above it, and two
+# rows of two tiles in the west arm. The buffer manager takes the northeast notch.
+set tile_width 60.0
+set tile_height 92.0
+# The hub strip is 63 um rather than 58 so that the first synthesis (37,196 um2 with the
+# macros) fills 62% of the L.
+set hub_height 63.0
+set top_margin 6.0
+set core_margin 1.08
+set die_width [expr {4 * $tile_width}]
+set arm_width [expr {2 * $tile_width}]
+set arm_bottom [expr {$hub_height + $tile_height}]
+set die_height [expr {$hub_height + 3 * $tile_height + $top_margin}]
+set tile_slots {}
+foreach column {0 1 2 3} {
+    lappend tile_slots [list [expr {$column * $tile_width}] $hub_height]
+}
+foreach row {1 2} {
+    foreach column {0 1} {
+        lappend tile_slots [list [expr {$column * $tile_width}] [expr {$hub_height + $row * $tile_height}]]
+    }
+}
+set macro_gap 1.2
+set macro_lift 4.0
+set macro_halo 1.0
+set tag_master fakeram_256x128
+set state_master fakeram7_256x32
+set macro_orientations {R0 MY}
+set utilization_target 0.62
+
+# Scan flops, port buffers and repair may take the placed design this far over the L
+set utilization_ceiling 0.72
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set west_pins_top [expr {$hub_height + $macro_lift - 1.0}]
+
+# Power grid: straps on M5 and M6 at the stock pitch, a mesh on M8 and M9 at half the bump pitch
+set strap_pitch 5.4
+set mesh_pitch 25.0
+set mesh_width 1.6
+
+# Placement
+set place_density 0.62
+set scan_chains 16
+set core_chains 15
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7

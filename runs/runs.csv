@@ -1,0 +1,12 @@
+stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,run,date
+floorplan_check,,,,0,,37196,82190,floorplan_check,2026-12-20
+place,-103.9,-11010.5,-14.2,,,40119,92193,place_timing,2026-12-20
+place,-7.1,-27.0,-14.5,,,39917,90283,place_timing,2026-12-20
+place,-10.6,-39.8,-13.8,0,,39919,91115,place_timing,2026-12-20
+place,-6.8,-24.8,-14.3,0,,39911,91041,place_timing,2026-12-20
+place,-24.7,-73.0,-13.7,0,,39932,90213,place_timing,2026-12-20
+place,-42.6,-314.3,-10.2,0,,39702,88189,place_issue_path,2026-12-20
+place,-4306.2,-3721316.8,16.1,3668,,40361,92910,place_tile_regions,2026-12-20
+place,-43.5,-474.6,-10.1,0,,39698,88190,place_issue_path,2026-12-20
+place,-48.9,-293.3,-13.8,0,,39738,88364,place_issue_path,2026-12-20
+place,-39.7,-264.1,-13.7,0,,39738,88364,place_issue_path,2026-12-20
