@@ -1,0 +1,121 @@
+include = "signoff/roseburg_swc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/roseburg_swc.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/fakeram7_256x32.sv"]
+
+# Feed points at the chip's bump sites, one bump per rail every 50 um each way (VSS set
+# 25 um off VDD), each on the M9 strap of its rail under the bump.
+[power]
+sources.VDD = [
+    ["M9", 19.58, 25.0], ["M9", 19.58, 75.0], ["M9", 19.58, 125.0], ["M9", 19.58, 175.0],
+    ["M9", 19.58, 225.0], ["M9", 19.58, 275.0], ["M9", 19.58, 325.0], ["M9", 69.58, 25.0],
+    ["M9", 69.58, 75.0], ["M9", 69.58, 125.0], ["M9", 69.58, 175.0], ["M9", 69.58, 225.0],
+    ["M9", 69.58, 275.0], ["M9", 69.58, 325.0], ["M9", 119.58, 25.0], ["M9", 119.58, 75.0],
+    ["M9", 119.58, 125.0], ["M9", 169.58, 25.0], ["M9", 169.58, 75.0], ["M9", 169.58, 125.0],
+    ["M9", 219.58, 25.0], ["M9", 219.58, 75.0], ["M9", 219.58, 125.0],
+]
+sources.VSS = [
+    ["M9", 32.08, 50.0], ["M9", 32.08, 100.0], ["M9", 32.08, 150.0], ["M9", 32.08, 200.0],
+    ["M9", 32.08, 250.0], ["M9", 32.08, 300.0], ["M9", 82.08, 50.0], ["M9", 82.08, 100.0],
+    ["M9", 82.08, 150.0], ["M9", 82.08, 200.0], ["M9", 82.08, 250.0], ["M9", 82.08, 300.0],
+    ["M9", 132.08, 50.0], ["M9", 132.08, 100.0], ["M9", 132.08, 150.0], ["M9", 182.08, 50.0],
+    ["M9", 182.08, 100.0], ["M9", 182.08, 150.0], ["M9", 232.08, 50.0], ["M9", 232.08, 100.0],
+    ["M9", 232.08, 150.0],
+]
+
+# Reserved bits of the response and flush words are driven low.
+[[allow]]
+what = "constant_output"
+names = [
+    "host_rsp_data[40]", "host_rsp_data[41]", "host_rsp_data[42]", "host_rsp_data[43]", "host_rsp_data[44]",
+    "host_rsp_data[45]", "host_rsp_data[46]", "host_rsp_data[47]", "host_rsp_data[48]", "host_rsp_data[49]",
+    "host_rsp_data[50]", "host_rsp_data[51]", "host_rsp_data[52]", "host_rsp_data[53]", "host_rsp_data[54]",
+    "host_rsp_data[55]", "host_rsp_data[56]", "host_rsp_data[57]", "host_rsp_data[58]", "host_rsp_data[59]",
+    "host_rsp_data[60]", "host_rsp_data[61]", "host_rsp_data[62]", "host_rsp_data[63]", "be_rsp_data[40]",
+    "be_rsp_data[41]", "be_rsp_data[42]", "be_rsp_data[43]", "be_rsp_data[44]", "be_rsp_data[45]",
+    "be_rsp_data[46]", "be_rsp_data[47]", "be_rsp_data[48]", "be_rsp_data[49]", "be_rsp_data[50]",
+    "be_rsp_data[51]", "be_rsp_data[52]", "be_rsp_data[53]", "be_rsp_data[54]", "be_rsp_data[55]",
+    "be_rsp_data[56]", "be_rsp_data[57]", "be_rsp_data[58]", "be_rsp_data[59]", "be_rsp_data[60]",
+    "be_rsp_data[61]", "be_rsp_data[62]", "be_rsp_data[63]", "flush_data[61]", "flush_data[62]",
+    "flush_data[63]"
+]
+reason = "reserved bits of the response and flush words, 0 by the interface definition"
+
+# Fields that no operation of that port or register uses.
+[[allow]]
+what = "unread_input"
+names = [
+    "host_req_data[63]", "be_req_data[63]", "be_req_data[43]", "be_req_data[44]", "be_req_data[45]",
+    "be_req_data[46]", "be_req_data[47]", "be_req_data[48]", "be_req_data[49]", "be_req_data[50]",
+    "be_req_data[51]", "be_req_data[52]", "be_req_data[53]", "be_req_data[54]", "be_req_data[55]",
+    "be_req_data[56]", "be_req_data[57]", "be_req_data[58]", "be_req_data[59]", "be_req_data[60]",
+    "be_req_data[61]", "be_req_data[62]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]",
+    "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]",
+    "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]",
+    "csr_wdata[30]", "csr_wdata[31]"
+]
+reason = "reserved request bit, stream and slot fields that back-end operations do not carry, and register write data above the widest register (14 bits)"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "core reset pin into its own synchronizer, asynchronous assert and synchronous release"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset.stages"]
+modes = ["func"]
+reason = "register-side reset pin into its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset assertion: the synchronizer clears at once and every flop behind it resets synchronously, so a flop may take the assertion one cycle late; the ready and valid outputs are gated by the raw reset, so no transfer completes at that edge, and the release is synchronous"
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request_q", "u_csr.core_ack_q"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.address_q", "u_csr.write_q", "u_csr.wdata_q"]
+reason = "held by the register side from before the request rises until the acknowledge returns; the core uses them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.core_rdata_q"]
+to = ["u_csr.rdata_q"]
+reason = "read data held by the core until the request falls; the register side loads it only behind the synchronized acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the 16 chains are stitched after global placement; the RTL ties scan_out low"
