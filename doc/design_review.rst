@@ -175,8 +175,8 @@ run that does not exist yet.
        again before the read has finished.
      - The buffer manager also locks the slot when it samples a READ_CHECK
        response. The 4-cycle rule covers any response that names a slot
-       (ordering rule 6), and a queue entry moves to its port no earlier than
-       4 cycles after it was pushed.
+       (ordering rule 6), and a flush entry moves to its port no earlier than
+       7 cycles after it was pushed (a release entry 4).
      - Murphi message model and bench: pending.
    * - R14
      - critical

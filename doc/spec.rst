@@ -213,11 +213,15 @@ is issued (one entry in each queue) and returned when it completes, so neither
 queue overflows. Sixteen entries are thus in normal use and eight cover the
 requests in flight. Each queue sends at most one entry per cycle.
 
-An entry can be moved to its port at the earliest 4 cycles after it was
-pushed. That keeps the slot rule of the integration notes and gives every
-request that was already in flight when the entry was pushed time to
-return. An entry of a page with a request in flight (pinned at issue) is not
-moved to the port either. A hand-over entry may be cancelled or merged into
+A flush entry can be moved to its port at the earliest 7 cycles after it was
+pushed, and a release entry 4 cycles after. A request pins the flush entries of
+its page at issue for 6 cycles, until 3 cycles after its return, and a pinned
+entry is not moved to the port either. The pin covers the request's flight and
+the 4 cycles that ordering rule 6 asks after its response. The longer age
+covers requests that were already in flight when the entry was pushed. They
+learn of it from their bank's record, not at issue, so they cannot pin it, and
+one of them can still name the entry's slot in a ``QUEUED`` response up to
+three cycles after the push. A hand-over entry may be cancelled or merged into
 only while it is in the queue, and never once it is offered. A request whose
 page matches the entry on the port, or the entry that is moving there, is held
 at issue until the back end has taken it.
@@ -467,11 +471,13 @@ The SRAM clock pins are taken from an early branch of the clock tree, 50 to
        issued take 2 more, so 8 entries cover all requests in flight. The
        other 16 hold entries that wait for their port.
    * - Minimum age of a queue entry
-     - 4 cycles
-     - A request in flight when an entry is pushed returns within three
-       cycles, and its response is sampled one edge later. Holding each entry
-       for 4 cycles keeps ordering rule 6 for any response that named the
-       slot.
+     - 7 cycles (flush), 4 (release)
+     - A request in flight when a flush entry is pushed returns within three
+       cycles and may name the entry's slot in its response, which must then
+       stay off the port for 4 more cycles: 3 + 4 = 7. A release entry's slot
+       is named by no later response, so 4 cycles after the push cover the
+       response that last named it. A pin of 6 cycles gives the same margin to
+       requests that matched the entry at issue.
    * - Write-back buffer
      - 4 set images per bank
      - At one new set every other cycle, the single macro port does one read
