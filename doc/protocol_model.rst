@@ -187,8 +187,16 @@ this rule.
 
 Two more variants confirm that the queue rules are tight. Without pins
 (``PINS``) and with a minimum age of 3 cycles instead of 4, an entry becomes
-offered at the same edge at which a returning request cancels it. Both rules
-stay as the specification states them.
+offered at the same edge at which a returning request cancels it. So the
+queue view needs both the pins and an age of at least 4 cycles.
+
+Neither model checks ordering rule 6, the distance between a response that
+names a slot and that slot on a port, because the message model applies whole
+requests and the pipeline model carries no slots. A randomized test of the hub
+found a ``QUEUED`` response whose entry reached the port 1 to 3 cycles later.
+The RTL therefore holds a flush entry 7 cycles after its push and keeps a pin
+for 6 cycles after issue, which the specification now states. The model still
+runs with 4 and 3, which covers the queue view but not that rule.
 
 We also checked the RECLAIM rule that sets ``flushed`` only if a FLUSH entry of
 the page is still queued. The back end may already have taken such an entry
