@@ -12,8 +12,9 @@ was eased to close any of them.
 Severity is critical where data or a slot can be lost or given to the wrong
 page, or where the design cannot be built as planned. It is major where a
 stated behavior or rate is missed, and minor where the loss is throughput in
-a corner case. A bench run is named by its plusargs, and "pending" marks a
-run that does not exist yet.
+a corner case. A bench run is named by its plusargs. The bench's own checks (one response per
+request in order, the 4-cycle slot rule, no slot released twice or while a
+FLUSH entry may read it, no dirty sector lost) run in every run.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ run that does not exist yet.
        INVALIDATE. INVALIDATE answers ``BUSY`` while an entry of the page is
        queued. A freed way with ``flushed`` set hands its slot over with an
        empty-mask entry instead of releasing it.
-     - Murphi message model. Bench: pending (FLUSH then INVALIDATE, and
+     - Murphi message model. Bench ``+test=flush`` (FLUSH then INVALIDATE, and
        FLUSH then a clean eviction, with ``flush_ready`` low).
    * - R2
      - critical
@@ -49,7 +50,7 @@ run that does not exist yet.
        names a slot on the flush or release port no earlier than 4 cycles
        after that response (ordering rule 6).
      - Murphi message model, with the data arrival as a separate event.
-       Bench: pending (4-cycle check on each flush entry and release, WRITE
+       Bench ``+test=flush`` and every run (4-cycle check on each flush entry and release, WRITE
        P and an evicting WRITE Q one cycle apart).
    * - R3
      - critical
@@ -59,7 +60,7 @@ run that does not exist yet.
        data over it.
      - Only write misses are bypassed. A write that hits merges in place, in
        a hot set too.
-     - Bench: pending (make a set hot, rewrite a dirty sector of the hot
+     - Bench ``+test=replacement`` (make a set hot, rewrite a dirty sector of the hot
        stream, then READ_CHECK and FLUSH against the reference model).
    * - R4
      - major
@@ -73,7 +74,7 @@ run that does not exist yet.
        request. A write that may not allocate still issues and can hit,
        replace one of its stream's ways or be bypassed. Lowering a quota only
        blocks new allocations.
-     - Bench: pending (same-set writes at quota and at quota minus one, at
+     - Bench ``+test=replacement`` (same-set writes at quota and at quota minus one, at
        least 1.0 per cycle, a hit then a miss 1 and 4 cycles apart, a quota
        write below occupancy in mid-traffic).
    * - R5
@@ -85,7 +86,7 @@ run that does not exist yet.
        unknown.
      - The ready outputs and ``csr_ack`` are gated by the asynchronously
        asserted reset. Clock-gate enables are forced on during reset.
-     - Bench: pending (each reset just before an edge in a handshake on
+     - Bench ``+test=reset_core`` and ``+test=reset_register``, four-state reset check (each reset just before an edge in a handshake on
        each port). Four-state simulation with no control output unknown
        after reset.
    * - R6
@@ -99,7 +100,7 @@ run that does not exist yet.
        seen the request fall, and its read-data register has no reset. The
        register side's address and data holding flops have no reset. No
        register is cleared by reading.
-     - Bench: pending (each reset swept across all offsets of a read and of
+     - Bench ``+test=register_sweep`` (each reset swept across all offsets of a read and of
        a write to a known non-zero register).
    * - R7
      - major
@@ -109,7 +110,7 @@ run that does not exist yet.
      - A write miss on a page whose dirty victim is still queued takes the
        entry's slot back (``RECLAIM``) and cancels the entry, so a page has at
        most one copy in the block.
-     - Murphi pipeline model. Bench: pending (this sequence with
+     - Murphi pipeline model. Bench ``+test=flush`` (this sequence with
        ``flush_ready`` low, READ_CHECK against the model).
    * - R8
      - major
@@ -121,8 +122,9 @@ run that does not exist yet.
        macros. The specification states it, specifies 2.0 per cycle only for
        requests on different banks that see a new set at most every other
        cycle, and the adversarial pattern is measured as contention.
-     - Workload run: ``FIGURE dual_issue_ops_per_cycle`` (at least 2.0) and
-       ``FIGURE alternating_bank_ops_per_cycle`` (reported).
+     - ``+test=workload``: ``FIGURE dual_issue_ops_per_cycle`` (at least 2.0,
+       measured 2.000) and ``FIGURE alternating_bank_ops_per_cycle``
+       (reported, 2.000).
    * - R9
      - major
      - Stream A owns three idle ways of a set and stream B owns one, through
@@ -133,7 +135,7 @@ run that does not exist yet.
      - Both counters count all write misses within a window of accesses, as
        CT1 and CT2 do in section 4.3 of the block-pinning paper. When a set
        becomes hot, the hot stream loses ownership of its ways in the set.
-     - Bench and reference model: pending (B thrashing, sparse misses, a hot
+     - Bench ``+test=replacement`` against the reference model (B thrashing, sparse misses, a hot
        set checked for ownership).
    * - R10
      - critical
@@ -147,7 +149,8 @@ run that does not exist yet.
        Floorplan).
      - Floorplan-only run that places all 24 macros by script, checks the
        placement and globally routes their nets before the outline is
-       frozen. Floorplan check in CI (orientation, pin sides).
+       frozen (run records floorplan_check and outline_freeze). Floorplan
+       check in CI (orientation, pin sides).
    * - R11
      - major
      - Host writes that evict dirty ways on banks 0 to 3 and back-end FLUSHes
@@ -157,7 +160,8 @@ run that does not exist yet.
        The drain rate is stated, the dual-issue mix pushes at most one entry
        per cycle into each queue, and the drain-bound mix is measured as
        contention.
-     - Workload run: ``FIGURE queue_bound_ops_per_cycle`` (reported).
+     - ``+test=workload``: ``FIGURE queue_bound_ops_per_cycle`` (reported,
+       1.030).
    * - R12
      - minor
      - With 14 of 16 flush entries full, same-set write hits reserve a flush
@@ -165,7 +169,7 @@ run that does not exist yet.
        although they push nothing.
      - Queues of 24 entries, 16 in normal use and 8 for the reservations of
        requests in flight.
-     - Bench: pending (queues held nearly full by ready low, same-set write
+     - Bench ``+test=flush`` (queues held nearly full by ready low, same-set write
        hits at 1.0 per cycle).
    * - R13
      - critical
@@ -177,7 +181,7 @@ run that does not exist yet.
        response. The 4-cycle rule covers any response that names a slot
        (ordering rule 6), and a flush entry moves to its port no earlier than
        7 cycles after it was pushed (a release entry 4).
-     - Murphi message model and bench: pending.
+     - Murphi message model. Bench: the 4-cycle slot rule in every run, and ``+test=flush``.
    * - R14
      - critical
      - WRITE Q evicts dirty P and pushes its entry at its return. WRITE P,
@@ -187,7 +191,7 @@ run that does not exist yet.
      - Each bank keeps a record of the queue changes (push, cancel, merge)
        made by its last three lookups and adds them to the view taken at
        issue (specification, Pipeline).
-     - Murphi pipeline model and bench: pending (WRITE Q and WRITE P one to
+     - Murphi pipeline model. Bench ``+test=flush`` (WRITE Q and WRITE P one to
        three cycles apart on one bank).
    * - R15
      - critical
@@ -199,7 +203,7 @@ run that does not exist yet.
      - A write that misses and cannot take a way merges its mask into the
        page's queued hand-over entry and answers ``QUEUED`` with that entry's
        slot. The entry then programs the new sectors as well.
-     - Murphi message model and bench: pending.
+     - Murphi message model. Bench ``+test=flush`` (merges into a queued victim).
    * - R16
      - critical
      - A hand-over entry of P is offered on the flush port. WRITE P takes its
@@ -210,7 +214,7 @@ run that does not exist yet.
        matches the offered entry, or the entry moving to the port, is held at
        issue until the back end has taken it. An entry is not moved to the
        port while a request of its page is in flight.
-     - Murphi message model and bench: pending.
+     - Murphi message model. Bench ``+test=flush`` (offered entry held with ``flush_ready`` low) and the pin check in every run.
    * - R17
      - critical
      - FLUSH P queues an entry for sectors 0 and 1 with slot S, and WRITE Q
@@ -223,7 +227,7 @@ run that does not exist yet.
      - ``RECLAIM`` adds the sectors of the page's queued FLUSH entries to
        the way's valid sectors and sets ``flushed`` while one of them is
        queued. READ_CHECK ORs the masks of all queued entries of the page.
-     - Murphi message model and bench: pending.
+     - Murphi message model. Bench ``+test=flush`` (flushed sector found after a reclaim).
    * - R18
      - major
      - A core reset arrives while ``flush_valid`` is high. Only the ready
@@ -233,8 +237,8 @@ run that does not exist yet.
        valids had the same gap.
      - ``host_rsp_valid``, ``be_rsp_valid``, ``flush_valid`` and
        ``release_valid`` are gated by the asynchronously asserted reset too.
-     - Bench: pending (``rst_n`` just before an edge with each valid output
-       high). Four-state simulation.
+     - Bench ``+test=reset_core`` (``rst_n`` just before an edge with each valid output
+       high). Four-state reset check (``make check-xprop``).
 
 The budgets were recomputed in the same review and held: the lookup path
 takes about 690 ps of the 900 ps period, a lookup takes 5 of the 6 allowed

@@ -318,7 +318,10 @@ takes 256 cycles. Until that sweep is done, ``host_req_ready`` and
 register access waits without ``csr_ack``. The core side clears its
 acknowledge and read data only after it has seen the request fall, and its
 read-data register has no reset, so a core reset in mid-read can only delay an
-access, which the core then performs again.
+access, which the core then performs again. The register side sees the core
+reset through a synchronizer of its own on ``reg_clk`` and starts its
+handshake again, and ``csr_ack`` is gated by both reset pins, so an
+acknowledge raised before a core reset is never answered to the requester.
 
 ``reg_rst_n`` alone clears only the register front end and drops ``csr_ack``.
 An access that the core has already taken completes in the core, and the cache
@@ -394,6 +397,32 @@ The outline above is a starting point. At RTL freeze it is set again from the
 synthesized area for a starting utilization of 62%, after a floorplan-only
 run has placed all 24 macros by script in it and globally routed their nets.
 The outline never grows after that.
+
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
+
+The RTL is frozen. Its synthesis has 78,461 cells, 20,946 of them flops, and
+an area of 37,019 um2 with the macros. Every flop except the six reset
+synchronizer flops becomes a scan flop in the layout, and ASAP7's scan flop is
+0.27 um wider than the plain one (1.35 against 1.08 um at a row height of
+0.27 um), so scan adds 20,940 x 0.0729 = 1,527 um2 and the frozen area is
+38,545 um2. At 62% that asks for an L of 38,545 / 0.62 = 62,170 um2.
+
+The tiles keep their packing, with tiles of 60 x 92 um (the 57.4 um of
+macros and channel plus room for the tile edges), so only the hub strip
+changes. With a strip of height h the box is 240 um wide and h + 3 x 92 + 6
+um high (6 um of margin above the top row), and the notch is always
+120 x 190 um:
+
+- L area 240 x (h + 282) - 22,800 = 62,170 um2 gives h = 72.0 um
+- bounding box 240 x 354 = 84,960 um2 (``die_area_um2``)
+- notch 120 x 190 = 22,800 um2, 26.8% of the box
+- L area 62,160 um2, starting utilization 38,545 / 62,160 = 62.0%
+
+A floorplan-only run placed all 24 macros in this outline by script, found
+check_placement clean and routed the macro nets globally without overflow
+(``runs/outline_freeze.rst``). From here on the outline does not grow, and an
+RTL change needs a reason from a report, a review or a failing test.
 
 Power
 -----
