@@ -1,4 +1,4 @@
-# Equivalence of the placed netlist with the RTL, scan held off
+# Equivalence of the last netlist of the flow with the RTL, scan held off
 
 EQUIV_TOOL := eqcheck
 EQUIV_DIR = $(realpath $(BUILD))/flow/equiv
@@ -10,6 +10,9 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$
 # eqcheck refuses inputs in its working folder and paths through links, so it runs in the
 # real build folder with its inputs one level below. The scan outputs are taken off both
 # sides, since the RTL ties them low and the layout drives them from the chains.
+# The final netlist when the flow has reached it, else the placed one
+EQUIV_NETLIST ?= $(firstword $(wildcard $(abspath $(BUILD))/flow/final.v) $(abspath $(BUILD))/flow/place.v)
+
 equiv: $(abspath $(BUILD))/flow/place.def
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
@@ -17,12 +20,12 @@ equiv: $(abspath $(BUILD))/flow/place.def
 	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); head, end, body = text.partition(');'); \
 	    head = re.sub(r',\s*scan_out\b', '', head); body = body.replace('output [15:0] scan_out;', 'wire [15:0] scan_out;', 1); \
-	    open(sys.argv[2], 'w').write(head + end + body)" $(FLOW_DIR)/place.v $(EQUIV_DIR)/in/place.v
+	    open(sys.argv[2], 'w').write(head + end + body)" $(EQUIV_NETLIST) $(EQUIV_DIR)/in/layout.v
 	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
 	libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/place.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/layout.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'roseburg_swc'"; \
 	  echo "verilog_design2_top: 'roseburg_swc'"; \
 	  echo "liberty_files: [$${libs%, }]"; \
