@@ -65,11 +65,27 @@ set_input_delay {*}$register -min 0 [get_ports {csr_req csr_we csr_addr[*] csr_w
 set_output_delay {*}$register -max 4500 [get_ports {csr_ack csr_rdata[*]}]
 set_output_delay {*}$register -min 0 [get_ports {csr_ack csr_rdata[*]}]
 
-# Resets, at 40% of their own clock
-set_input_delay {*}$core -max 360 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$register -max 4000 [get_ports reg_rst_n]
-set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
+# Resets. Both are asynchronous: each may be asserted at any time, gates the ready and
+# valid outputs at once and is released through its own synchronizer. Their paths are
+# therefore bounded from the pin, with no clock edge and no hold check. The input delay
+# is 0 on the bare clock, because a reference pin would put the tree's latency into
+# every bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# A bound to an output also counts that output's own budget, so each one below is the
+# budget plus 300 ps inside the block.
+set_max_delay 750 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {be_req_ready be_rsp_valid flush_valid}]
+set_max_delay 660 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {host_req_ready host_rsp_valid}]
+set_max_delay 620 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports release_valid]
+set_max_delay 4800 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_ports csr_ack]
+
+# Every other path of a reset (the synchronizer's set pins, and the registers, clock gates
+# and SRAMs reached through the gating or through the synchronizer's set) gets one period
+# of its own clock, so the second edge after an assertion finds the whole domain in reset.
+set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 
 # Scan ports, at 40% of the clock of their chain: chains 0 to 14 on clk, 15 on reg_clk
 set core_scan_in {}

@@ -1,4 +1,4 @@
-# Synthesis and layout of roseburg_swc through placement
+# Synthesis and layout of roseburg_swc, from the platform copy to the hand-off views
 
 FLOW_DIR := $(abspath $(BUILD))/flow
 PLATFORM_DIR := $(abspath $(BUILD))/platform/asap7
@@ -7,17 +7,26 @@ NETLIST := $(FLOW_DIR)/synth/roseburg_swc.v
 STAMPS := $(FLOW_DIR)/stamps
 
 FUNC_SDC := $(abspath constraints/func.sdc)
-export PLATFORM_DIR FLOW_DIR THREADS NETLIST FUNC_SDC
+SHIFT_SDC := $(abspath constraints/shift.sdc)
+export PLATFORM_DIR FLOW_DIR THREADS NETLIST FUNC_SDC SHIFT_SDC
 
 STAGE_SCRIPTS := flow/open.tcl flow/settings.tcl constraints/func.sdc
+LATE_SCRIPTS := $(STAGE_SCRIPTS) constraints/shift.sdc
+HANDOFF_DIR := $(abspath $(BUILD))/handoff
+PICTURES := runs/layout.png runs/layout_small.png
 
-.PHONY: platform synth floorplan floorplan-check place FORCE
+.PHONY: platform synth floorplan floorplan-check place cts route eco finish handoff FORCE
 
 platform: $(PLATFORM_DIR)/memories.txt
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/grid.odb
 floorplan-check: $(FLOW_DIR)/reports/floorplan_check.txt
 place: $(FLOW_DIR)/place.def
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.def
+eco: $(FLOW_DIR)/eco.def
+finish: $(FLOW_DIR)/final.gds $(PICTURES)
+handoff: $(HANDOFF_DIR)/roseburg_swc.lef
 
 # A stage depends on a stamp of its inputs' hashes, rewritten only when they change, so it
 # is redone when the content of an input changes and not when only its date does.
@@ -85,3 +94,61 @@ $(STAMPS)/place.sha: $(FLOW_DIR)/global_place.odb flow/place.tcl $(STAGE_SCRIPTS
 $(FLOW_DIR)/place.def: $(STAMPS)/place.sha
 	$(call layout_stage,place)
 	@grep -h "^place:" $(FLOW_DIR)/logs/place.log
+
+$(STAMPS)/cts.sha: $(FLOW_DIR)/place.def flow/cts.tcl $(LATE_SCRIPTS) FORCE
+	$(content_stamp)
+$(FLOW_DIR)/cts.odb: $(STAMPS)/cts.sha
+	$(call layout_stage,cts)
+	@grep -h "^cts:" $(FLOW_DIR)/logs/cts.log
+
+$(STAMPS)/route.sha: $(FLOW_DIR)/cts.odb flow/route.tcl $(LATE_SCRIPTS) FORCE
+	$(content_stamp)
+$(FLOW_DIR)/route.def: $(STAMPS)/route.sha
+	$(call layout_stage,route)
+	@grep -h "^groute:\|^route:" $(FLOW_DIR)/logs/route.log
+
+# With ECO_SPEF_DIR set to a sign-off run's parasitics folder, the ECO times the routed
+# design on sign-off's own extraction.
+$(STAMPS)/eco.sha: $(FLOW_DIR)/route.def flow/eco.tcl $(LATE_SCRIPTS) FORCE
+	$(content_stamp)
+$(FLOW_DIR)/eco.def: $(STAMPS)/eco.sha
+	$(call layout_stage,eco)
+	@grep -h "^eco:" $(FLOW_DIR)/logs/eco.log
+
+$(STAMPS)/finish.sha: $(FLOW_DIR)/eco.def flow/finish.tcl $(LATE_SCRIPTS) FORCE
+	$(content_stamp)
+$(FLOW_DIR)/final.def: $(STAMPS)/finish.sha
+	$(call layout_stage,finish)
+	@grep -h "^finish:" $(FLOW_DIR)/logs/finish.log
+
+# GDS of the final DEF with the cells' layouts. The SRAMs have no layout in the kit and
+# stay empty cells.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
+	klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	    -rd allow_empty='fakeram.*' -r flow/merge_gds.py > $(FLOW_DIR)/logs/merge_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/merge_gds.log
+
+$(PICTURES) &: $(FLOW_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+# Hand-off views. Each corner's timing model is written in a session of its own, from
+# constraints without the driving cells, which would otherwise be counted into every arc.
+# The kit has one set of extraction rules, so both corners' SPEF files are the same.
+$(HANDOFF_DIR)/model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v "set_driving_cell" $< > $@
+
+$(HANDOFF_DIR)/roseburg_swc_%.lib: $(FLOW_DIR)/final.def $(HANDOFF_DIR)/model.sdc flow/handoff_model.tcl
+	CORNER=$* MODEL_SDC=$(HANDOFF_DIR)/model.sdc HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff_model.tcl \
+	    > $(FLOW_DIR)/logs/handoff_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/handoff_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/roseburg_swc.lef: $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/roseburg_swc_slow.lib \
+    $(HANDOFF_DIR)/roseburg_swc_fast.lib flow/handoff.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/handoff.log; exit 1; }
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/roseburg_swc.gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/roseburg_swc.v
+	for corner in slow fast; do cp $(FLOW_DIR)/eco.spef $(HANDOFF_DIR)/roseburg_swc_$$corner.spef; done
+	@ls $(HANDOFF_DIR)

@@ -2,10 +2,9 @@
 set previous_stage floorplan
 source [file dirname [info script]]/open.tcl
 
-# The reset gates the ready and valid outputs without a register, and its budget with
-# theirs leaves about 60 ps for the back-end and flush ones. Those pins and rst_n stand
-# together at the southwest corner.
-place_pin -pin_name rst_n -layer $pin_hor_layer -pin_size {0.192 0.024} -location {0.096 3.012}
+# The reset gates the ready and valid outputs without a register, so rst_n and the
+# back-end and flush ones stand together at the southwest corner.
+place_pin -pin_name rst_n -layer $pin_hor_layer -pin_size {0.192 0.024} -location {0.096 3.036}
 set x 2.028
 foreach port {be_req_ready be_rsp_valid flush_valid} {
     place_pin -pin_name $port -layer $pin_ver_layer -pin_size {0.024 0.192} -location [list $x 0.096]
@@ -22,19 +21,22 @@ set_io_pin_constraint -pin_names $south_ports -region bottom:4-[expr {$die_width
 
 # Release pins on the notch's two inner edges, next to the inner corner: the slot bits on
 # the south arm's top edge, the handshake on the west arm's east edge. place_pin takes the
-# centre of the shape, so each pin is set half its length inside the edge.
+# centre of the shape. The router treats the notch as a wide obstruction, which a pin
+# may neither touch nor come within 72 nm of, so each pin ends two tracks (96 nm) inside
+# the edge. Pin centres lie on tracks.
 set pin_length 0.192
+set notch_inset [expr {$pin_length / 2 + 0.096}]
 set slot_pitch 0.384
 set x [expr {$arm_width + 2.028}]
 foreach port [get_ports release_slot*] {
     place_pin -pin_name [get_name $port] -layer $pin_ver_layer -pin_size [list 0.024 $pin_length] \
-        -location [list $x [expr {$arm_bottom - $pin_length / 2}]]
+        -location [list $x [expr {$arm_bottom - $notch_inset}]]
     set x [expr {$x + $slot_pitch}]
 }
-set y [expr {$arm_bottom + 1.02}]
+set y [expr {$arm_bottom + 1.012}]
 foreach port [get_ports {release_valid release_ready}] {
     place_pin -pin_name [get_name $port] -layer $pin_hor_layer -pin_size [list $pin_length 0.024] \
-        -location [list [expr {$arm_width - $pin_length / 2}] $y]
+        -location [list [expr {$arm_width - $notch_inset}] $y]
     set y [expr {$y + $slot_pitch}]
 }
 

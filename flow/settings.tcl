@@ -13,7 +13,12 @@ foreach vt {LVT RVT SLVT} {
         lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_256x32.lib
+set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_256x32.lib]
+lappend slow_libs {*}$macro_libs
+
+# The fast corner, for hold from the clock tree on, in the same releases as the slow one.
+# The SRAMs have one view for both.
+set fast_libs [lmap lib [lrange $slow_libs 0 end-2] { string map {_SS_ _FF_} $lib }]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDFL*}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -22,9 +27,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # rows of two tiles in the west arm. The buffer manager takes the northeast notch.
 set tile_width 60.0
 set tile_height 92.0
-# The hub strip is 63 um rather than 58 so that the first synthesis (37,196 um2 with the
-# macros) fills 62% of the L.
-set hub_height 63.0
+# The outline is set at RTL freeze: the frozen synthesis is 37,019 um2 with the macros, and
+# 38,545 um2 with every flop as a scan flop, which fills 62% of an L of 62,160 um2. Only the
+# hub strip grows (58 to 72 um), so the tiles keep their packing.
+set hub_height 72.0
 set top_margin 6.0
 set core_margin 1.08
 set die_width [expr {4 * $tile_width}]
@@ -66,7 +72,24 @@ set place_density 0.62
 set scan_chains 16
 set core_chains 15
 
+# Clock tree. The SRAM clock pins hang on a branch of their own, aimed this far ahead of
+# the mean arrival at the registers. Most tiles land up to 30 ps later than the aim, so
+# it lies near the far end of the 50 to 100 ps lead that the lookup path wants.
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set sram_clock_lead 90
+set sram_branch_reach 150.0
+
+# Timing repair after the tree
+set hold_margin 10
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+
+# Each threshold flavor has its own fillers, since a row's implant must match its cells
+set filler_cells {}
+foreach vt {L R SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

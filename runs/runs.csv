@@ -10,3 +10,9 @@ place,-4306.2,-3721316.8,16.1,3668,,40361,92910,place_tile_regions,2026-12-20
 place,-43.5,-474.6,-10.1,0,,39698,88190,place_issue_path,2026-12-20
 place,-48.9,-293.3,-13.8,0,,39738,88364,place_issue_path,2026-12-20
 place,-39.7,-264.1,-13.7,0,,39738,88364,place_issue_path,2026-12-20
+place,30.5,0.0,25.7,0,,39737,86163,reset_bounds,2026-12-20
+cts,18.2,0.0,10.0,,,40489,,cts_sram_branch,2026-12-20
+route,,,,0,39,,,route_notch_pins,2026-12-20
+route,37.0,0.0,8.5,0,18,,,route_notch_pins,2026-12-20
+route,34.3,0.0,7.5,0,0,40704,95529,route_notch_pins,2026-12-20
+route,11.4,0.0,7.7,0,0,40737,95474,route_signoff,2026-12-20

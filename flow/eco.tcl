@@ -1,0 +1,80 @@
+# ECO on the routed database: the last setup, hold and slew misses
+set previous_stage route
+set both_modes 1
+set ::clock_tree_built 1
+source [file dirname [info script]]/open.tcl
+set reports $::env(FLOW_DIR)/reports
+set scenes {func_slow func_fast shift_slow shift_fast}
+
+# Parasitics of each corner: sign-off's where a run of it left them (ECO_SPEF_DIR names
+# its parasitics folder, with SS.spef and FF.spef), else the extraction that closed the
+# route stage
+foreach scene $scenes {
+    set corner [dict get {slow SS fast FF} [lindex [split $scene _] 1]]
+    if {[info exists ::env(ECO_SPEF_DIR)] && [file exists $::env(ECO_SPEF_DIR)/$corner.spef]} {
+        read_spef -corner $scene $::env(ECO_SPEF_DIR)/$corner.spef
+    } else {
+        read_spef -corner $scene $::env(FLOW_DIR)/route.spef
+    }
+}
+
+set before {}
+foreach scene $scenes {
+    dict set before $scene [list [scene_slack $scene max] [scene_slack $scene min]]
+}
+report_checks -scene func_slow -path_delay max -group_path_count 10 -digits 1 > $reports/eco_before_setup.txt
+report_checks -scene func_fast -path_delay min -group_path_count 10 -digits 1 > $reports/eco_before_hold.txt
+without_test_constants {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.txt
+}
+
+# Repair only when something misses: a new route costs most of this stage
+set setup_slack [scene_slack func_slow max]
+set hold_slack [tcl::mathfunc::min {*}[lmap scene $scenes { scene_slack $scene min }]]
+set electrical [file size $reports/eco_before_electrical.txt]
+set repaired 0
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+    set repaired 1
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    remove_fillers
+    global_route -start_incremental
+    without_test_constants { repair_design -slew_margin 10 }
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+
+    file delete $reports/eco_drc.rpt
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose -report_file_name $reports/eco_check.txt
+}
+
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set drc [open $reports/eco_drc.rpt]
+    set violations [regexp -all {violation type} [read $drc]]
+    close $drc
+}
+
+# Database and DEF before the extraction, which drops the router's patches
+write_db $::env(FLOW_DIR)/eco.odb
+write_def $::env(FLOW_DIR)/eco.def
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/eco.spef
+foreach scene $scenes {
+    read_spef -corner $scene $::env(FLOW_DIR)/eco.spef
+}
+
+report_checks -scene func_slow -path_delay max -group_path_count 10 -digits 1 > $reports/eco_after_setup.txt
+report_checks -scene func_fast -path_delay min -group_path_count 10 -digits 1 > $reports/eco_after_hold.txt
+foreach scene $scenes {
+    lassign [dict get $before $scene] setup hold
+    puts [format "eco: %-10s setup %6.1f -> %6.1f ps, hold %6.1f -> %6.1f ps" \
+        $scene $setup [scene_slack $scene max] $hold [scene_slack $scene min]]
+}
+puts "eco: repaired $repaired, router violations $violations"
+if {$violations > 0} {
+    error "eco: $violations violations left after detailed routing, see $reports/eco_drc.rpt"
+}
