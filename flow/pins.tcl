@@ -33,7 +33,8 @@ foreach port [get_ports release_slot*] {
         -location [list $x [expr {$arm_bottom - $notch_inset}]]
     set x [expr {$x + $slot_pitch}]
 }
-set y [expr {$arm_bottom + 1.012}]
+# first M4 track (platform tracks: 12 nm offset, 48 nm pitch) at least 1 um above the corner
+set y [expr {0.012 + ceil(($arm_bottom + 1.0 - 0.012) / 0.048) * 0.048}]
 foreach port [get_ports {release_valid release_ready}] {
     place_pin -pin_name [get_name $port] -layer $pin_hor_layer -pin_size [list $pin_length 0.024] \
         -location [list [expr {$arm_width - $notch_inset}] $y]

@@ -2,7 +2,7 @@ Routed layout against sign-off's slack, electrical and clock checks
 ===================================================================
 
 The first routed, filled and merged layout (78,461 synthesized cells) went through
-sign-off's slack, electrical and clocks checks on its own extraction. Slack passed at every
+sign-off's slack and electrical checks on its own extraction. Slack passed at every
 mode and corner. The electrical check failed on one net of the ``scan_en`` buffer tree::
 
     FAIL  electrical   11 of 13 items passed, 889 s
@@ -46,5 +46,9 @@ near the top of sign-off's list. On hold the two agree within 1.5 ps.
 The ECO stage found nothing to repair on the clean build and left the routed database as
 it was. Its repair branch was run once on a copy with the trigger forced: it rerouted the
 changed nets with no router violations and raised fast-corner hold from +7.5 to +12.0 ps.
-Not run on this layout: sign-off's routing, antenna, grid, IR drop, DRC and LVS checks, and
-equivalence of the routed netlist.
+The clocks check did not finish on either layout: its step after slack and electrical
+was still running after 40 minutes each time, and the runs were stopped. The flow's own
+reading puts every ``clk`` register on a port path within 16 ps of the mean arrival at the
+slow corner, and the tree builder reports at most 46.8 ps of clock slew at the slow
+corner, but sign-off's figures for both are missing. Not run on this layout: sign-off's
+routing, antenna, grid, IR drop, DRC and LVS checks, and equivalence of the routed netlist.
