@@ -142,8 +142,9 @@ foreach bterm [$block getBTerms] {
         set ok [expr {$y0 < 0.001}]
     } elseif {[regexp {^release_} $name]} {
         set where "notch inner edges, near the inner corner"
-        set on_arm_top [expr {abs($y1 - $arm_bottom) < 0.001 && $x0 >= $arm_width && $x0 < $arm_width + 20}]
-        set on_arm_side [expr {abs($x1 - $arm_width) < 0.001 && $y0 >= $arm_bottom && $y0 < $arm_bottom + 20}]
+        # The router keeps pins 96 nm clear of the notch, so they end just inside its edge.
+        set on_arm_top [expr {$y1 <= $arm_bottom && $arm_bottom - $y1 < 0.1 && $x0 >= $arm_width && $x0 < $arm_width + 20}]
+        set on_arm_side [expr {$x1 <= $arm_width && $arm_width - $x1 < 0.1 && $y0 >= $arm_bottom && $y0 < $arm_bottom + 20}]
         set ok [expr {$on_arm_top || $on_arm_side}]
     } else {
         set where "a side of its own"
@@ -184,8 +185,8 @@ proc loads {net {inverted 0}} {
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "SI"} {
             lappend found [list flop $inst $inverted]
-        } elseif {[string match BUF* $master] || [string match INV* $master]} {
-            set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set flip [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}]
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[loads [$out getNet] $flip] }
             }
@@ -199,7 +200,7 @@ proc driving_flop {net} {
         set driver [$iterm getInst]
         set master [[$driver getMaster] getName]
         if {[string match SDFH* $master]} { return $driver }
-        if {[string match BUF* $master] || [string match INV* $master]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             return [driving_flop [[$driver findITerm A] getNet]]
         }
     }
