@@ -61,6 +61,7 @@
       "+test=ordering",
       "+test=replacement",
       "+test=flush",
+      "+test=queues",
       "+test=reset_core",
       "+test=reset_register",
       "+test=register_sweep",

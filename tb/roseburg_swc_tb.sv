@@ -1355,6 +1355,134 @@ module roseburg_swc_tb;
         traffic(1, 1, 800);
     endtask
 
+    // queue limits, cancels and merges by position, quota with writes in flight
+
+    task automatic run_queues();
+        bit [31:0] held_pages[$];
+        bit [31:0] back_end_pages[64];
+        int quota;
+        int queued;
+        longint start;
+
+        csr_write(REG_HANDOFF, 0);
+        csr_write(REG_HOT, 0);
+
+        // Every stream: a hit in flight keeps a miss at quota from allocating.
+        // Each stream writes a multiple of four times first, so that a 2-bit
+        // in-flight count that drifted would read zero here.
+        for (int s = 0; s < NUM_STREAMS; s++) begin
+            bit [31:0] a = page_at(s % 8, 8'd90 + s / 8, 21'h300 + s);
+            bit [31:0] b = page_at((s + 4) % 8, 8'd92 + s / 8, 21'h320 + s);
+            host_write(a, 8'h01, s, 0, ST_ALLOC);
+            for (int i = 0; i < 3; i++) host_write(a, 8'h01, s, 0, ST_HIT);
+            wait_idle();
+            quota = model.occupancy[s] + 1;
+            csr_write(REG_QUOTA + s, quota);
+            csr_check(REG_QUOTA + s, quota);
+            csr_check(REG_QUOTA + s, quota);
+            host_write(a, 8'h02, s, 6, ST_HIT);
+            host_write(b, 8'h01, s, 0, ST_BYPASS);
+            host_write(a, 8'h04, s, 6, ST_HIT);
+            host_write(b, 8'h02, s, 2, ST_BYPASS);
+            wait_idle();
+            csr_write(REG_QUOTA + s, 8192);
+            csr_check(REG_QUOTA + s, 8192);
+        end
+
+        // eight queued victims, then merges and reclaims on alternate entries
+        // spares with slot bit 5 set, so that a queued victim's slot shows it
+        for (int k = 0; k < 8; k++)
+            for (int t = 0; t < 4; t++) begin
+                foreach (free_slots[i])
+                    if (free_slots[i][5]) begin
+                        bit [15:0] slot = free_slots[i];
+                        free_slots.delete(i);
+                        free_slots.push_front(slot);
+                        break;
+                    end
+                host_write(page_at(k % 4, 8'd100 + k / 4, 21'h400 + t), 8'h01, 12);
+            end
+        wait_idle();
+        place_blocker();
+        for (int k = 0; k < 8; k++) host_write(page_at(k % 4, 8'd100 + k / 4, 21'h404), 8'h01, 12, 2, ST_ALLOC);
+        wait_idle();
+        foreach (model.flush_queue[i])
+            if (model.flush_queue[i].hand_over && model.flush_queue[i].offered_edge < 0)
+                held_pages.push_back(model.flush_queue[i].lpn);
+        if (held_pages.size() != 8) fail($sformatf("%0d victims queued, the case needs 8", held_pages.size()));
+        foreach (held_pages[i]) be_request(OP_READ_CHECK, held_pages[i], 8'hff, 0, ST_QUEUED, 8'h01);
+        wait_idle();
+        for (int i = 1; i < held_pages.size(); i += 2) host_write(held_pages[i], 8'h10, 11, 2, ST_QUEUED);
+        wait_idle();
+        for (int i = 0; i < held_pages.size(); i += 2) host_write(held_pages[i], 8'h02, 12, 2, ST_RECLAIM);
+        wait_idle();
+        foreach (held_pages[i]) be_request(OP_READ_CHECK, held_pages[i], 8'hff, 0, i % 2 ? ST_QUEUED : ST_HIT);
+        wait_idle();
+        wait_queues_empty();
+        foreach (held_pages[i])
+            if (i % 2 && taken_mask[held_pages[i]] != 8'h11)
+                fail($sformatf("merged victim %08h left with sectors %02h, not 11", held_pages[i],
+                               taken_mask[held_pages[i]]));
+
+        // a held-up flush queue drains at one entry per cycle
+        flush_ready_percent = 0;
+        for (int i = 0; i < 16; i++) host_write(page_at(i % 8, 8'd110 + i / 8, 21'h500), 8'hff, 14);
+        wait_idle();
+        for (int i = 0; i < 16; i++) be_request(OP_FLUSH, page_at(i % 8, 8'd110 + i / 8, 21'h500), 8'hff, 0, ST_HIT);
+        wait_idle();
+        repeat (10) @(posedge clk);
+        queued = model.queued_flush_entries();
+        if (queued < 16) fail($sformatf("%0d flush entries queued, the case needs 16", queued));
+        start = edge_count;
+        wait_queues_empty();
+        if (edge_count - start > queued + 4)
+            fail($sformatf("%0d flush entries took %0d cycles to drain with flush_ready high", queued,
+                           edge_count - start));
+
+        // clean ways for the host to evict, clean flushed pages for the back end to invalidate
+        for (int round = 0; round < 2; round++)
+            for (int b = 0; b < 4; b++)
+                for (int t = 0; t < 4; t++) host_write(page_at(b, 8'd130 + round, 21'h600 + t), 8'h01, 13);
+        for (int i = 0; i < 64; i++) begin
+            back_end_pages[i] = page_at(4 + i % 4, 8'd130 + i / 4, 21'h610);
+            host_write(back_end_pages[i], 8'h01, 14);
+        end
+        wait_idle();
+        for (int round = 0; round < 2; round++)
+            for (int b = 0; b < 4; b++)
+                for (int t = 0; t < 4; t++) be_request(OP_FLUSH, page_at(b, 8'd130 + round, 21'h600 + t), 8'hff, 0, ST_HIT);
+        foreach (back_end_pages[i]) be_request(OP_FLUSH, back_end_pages[i], 8'hff, 0, ST_HIT);
+        wait_idle();
+        wait_queues_empty();
+        for (int round = 0; round < 2; round++)
+            for (int b = 0; b < 4; b++)
+                for (int t = 0; t < 4; t++) be_request(OP_INVALIDATE, page_at(b, 8'd130 + round, 21'h600 + t), 8'h00, 0, ST_HIT);
+        wait_idle();
+
+        // Both ports free a slot with every request until the release queue
+        // is full. The second round starts the host a cycle late, so the
+        // queue meets its last free entry with both ports waiting in one of them.
+        for (int round = 0; round < 2; round++) begin
+            release_ready_percent = 0;
+            for (int i = 0; i < 32; i++) begin
+                if (i < 16) host_write(page_at(i % 4, 8'd130 + round, 21'h620 + i / 4), 8'h01, 13, i == 0 ? round : 0);
+                be_request(OP_INVALIDATE, back_end_pages[round * 32 + i], 8'hff, 0, ST_HIT);
+            end
+            repeat (120) @(posedge clk);
+            release_ready_percent = 100;
+            wait_idle();
+            wait_queues_empty();
+        end
+
+        // a hot set drops the ownership of one stream, every other occupancy stays
+        csr_write(REG_HOT, 4);
+        for (int i = 0; i < 3; i++) host_write(page_at(5, 8'd200, 21'h700 + i), 8'h01, 10, 0, ST_ALLOC);
+        host_write(page_at(5, 8'd200, 21'h703), 8'h01, 10, 0, ST_BYPASS);
+        wait_idle();
+        csr_write(REG_HOT, 0);
+        for (int s = 0; s < NUM_STREAMS; s++) expect_occupancy(s);
+    endtask
+
     // resets in mid-traffic
 
     // Waits for a cycle with a transfer pending on every clk port, then drops
@@ -1653,6 +1781,7 @@ module roseburg_swc_tb;
             "ordering": run_ordering();
             "replacement": run_replacement();
             "flush": run_flush();
+            "queues": run_queues();
             "reset_core": run_reset_core();
             "reset_register": run_reset_register();
             "register_sweep": run_register_sweep();
