@@ -18,3 +18,4 @@ route,34.3,0.0,7.5,0,0,40704,95529,route_notch_pins,2026-12-20
 route,11.4,0.0,7.7,0,0,40737,95474,route_signoff,2026-12-20
 floorplan_check,,,,0,,37666,,outline_freeze,2026-12-20
 final,7.6,0.0,5.5,0,0,40871,97613,outline_freeze,2026-12-20
+final,9.2,0.0,3.9,0,0,40656,95065,ir_grid,2026-12-20
