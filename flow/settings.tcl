@@ -62,10 +62,17 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 set west_pins_top [expr {$hub_height + $macro_lift - 1.0}]
 
-# Power grid: straps on M5 and M6 at the stock pitch, a mesh on M8 and M9 at half the bump pitch
+# Power grid. Bumps stand every 50 um for each rail, VDD at (25, 20) plus multiples and VSS
+# 25 um off in both directions. pdngen puts VSS first in each pair, so this offset sets a
+# VSS strap of M8 and M9 on every multiple of the pitch and a VDD strap halfway, and one of
+# M9 runs under each bump. M7 straps join the M6 straps to the mesh.
 set strap_pitch 5.4
-set mesh_pitch 25.0
-set mesh_width 1.6
+set riser_width 0.544
+set riser_pitch 5.0
+set riser_offset 3.0
+set mesh_width 2.0
+set mesh_pitch 10.0
+set mesh_offset [expr {$mesh_pitch - $core_margin}]
 
 # Placement
 set place_density 0.62

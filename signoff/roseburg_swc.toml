@@ -25,25 +25,67 @@ model = ["model/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["model/fakeram7_256x32.sv"]
 
-# Feed points at the chip's bump sites, one bump per rail every 50 um each way (VSS set
-# 25 um off VDD), each on the M9 strap of its rail under the bump.
+# Feed points, written by scripts/bump_sources.py
 [power]
 sources.VDD = [
-    ["M9", 19.58, 25.0], ["M9", 19.58, 75.0], ["M9", 19.58, 125.0], ["M9", 19.58, 175.0],
-    ["M9", 19.58, 225.0], ["M9", 19.58, 275.0], ["M9", 19.58, 325.0], ["M9", 69.58, 25.0],
-    ["M9", 69.58, 75.0], ["M9", 69.58, 125.0], ["M9", 69.58, 175.0], ["M9", 69.58, 225.0],
-    ["M9", 69.58, 275.0], ["M9", 69.58, 325.0], ["M9", 119.58, 25.0], ["M9", 119.58, 75.0],
-    ["M9", 119.58, 125.0], ["M9", 169.58, 25.0], ["M9", 169.58, 75.0], ["M9", 169.58, 125.0],
-    ["M9", 219.58, 25.0], ["M9", 219.58, 75.0], ["M9", 219.58, 125.0],
+    ["M9", 25.00, 14.00], ["M9", 25.00, 17.00], ["M9", 25.00, 20.00], ["M9", 25.00, 23.00],
+    ["M9", 25.00, 26.00], ["M9", 75.00, 14.00], ["M9", 75.00, 17.00], ["M9", 75.00, 20.00],
+    ["M9", 75.00, 23.00], ["M9", 75.00, 26.00], ["M9", 125.00, 14.00], ["M9", 125.00, 17.00],
+    ["M9", 125.00, 20.00], ["M9", 125.00, 23.00], ["M9", 125.00, 26.00], ["M9", 175.00, 14.00],
+    ["M9", 175.00, 17.00], ["M9", 175.00, 20.00], ["M9", 175.00, 23.00], ["M9", 175.00, 26.00],
+    ["M9", 225.00, 14.00], ["M9", 225.00, 17.00], ["M9", 225.00, 20.00], ["M9", 225.00, 23.00],
+    ["M9", 225.00, 26.00], ["M9", 25.00, 64.00], ["M9", 25.00, 67.00], ["M9", 25.00, 70.00],
+    ["M9", 25.00, 73.00], ["M9", 25.00, 76.00], ["M9", 75.00, 64.00], ["M9", 75.00, 67.00],
+    ["M9", 75.00, 70.00], ["M9", 75.00, 73.00], ["M9", 75.00, 76.00], ["M9", 125.00, 64.00],
+    ["M9", 125.00, 67.00], ["M9", 125.00, 70.00], ["M9", 125.00, 73.00], ["M9", 125.00, 76.00],
+    ["M9", 175.00, 64.00], ["M9", 175.00, 67.00], ["M9", 175.00, 70.00], ["M9", 175.00, 73.00],
+    ["M9", 175.00, 76.00], ["M9", 225.00, 64.00], ["M9", 225.00, 67.00], ["M9", 225.00, 70.00],
+    ["M9", 225.00, 73.00], ["M9", 225.00, 76.00], ["M9", 25.00, 114.00], ["M9", 25.00, 117.00],
+    ["M9", 25.00, 120.00], ["M9", 25.00, 123.00], ["M9", 25.00, 126.00], ["M9", 75.00, 114.00],
+    ["M9", 75.00, 117.00], ["M9", 75.00, 120.00], ["M9", 75.00, 123.00], ["M9", 75.00, 126.00],
+    ["M9", 125.00, 114.00], ["M9", 125.00, 117.00], ["M9", 125.00, 120.00], ["M9", 125.00, 123.00],
+    ["M9", 125.00, 126.00], ["M9", 175.00, 114.00], ["M9", 175.00, 117.00], ["M9", 175.00, 120.00],
+    ["M9", 175.00, 123.00], ["M9", 175.00, 126.00], ["M9", 225.00, 114.00], ["M9", 225.00, 117.00],
+    ["M9", 225.00, 120.00], ["M9", 225.00, 123.00], ["M9", 225.00, 126.00], ["M9", 25.00, 164.00],
+    ["M9", 25.00, 167.00], ["M9", 25.00, 170.00], ["M9", 25.00, 173.00], ["M9", 25.00, 176.00],
+    ["M9", 75.00, 164.00], ["M9", 75.00, 167.00], ["M9", 75.00, 170.00], ["M9", 75.00, 173.00],
+    ["M9", 75.00, 176.00], ["M9", 25.00, 214.00], ["M9", 25.00, 217.00], ["M9", 25.00, 220.00],
+    ["M9", 25.00, 223.00], ["M9", 25.00, 226.00], ["M9", 75.00, 214.00], ["M9", 75.00, 217.00],
+    ["M9", 75.00, 220.00], ["M9", 75.00, 223.00], ["M9", 75.00, 226.00], ["M9", 25.00, 264.00],
+    ["M9", 25.00, 267.00], ["M9", 25.00, 270.00], ["M9", 25.00, 273.00], ["M9", 25.00, 276.00],
+    ["M9", 75.00, 264.00], ["M9", 75.00, 267.00], ["M9", 75.00, 270.00], ["M9", 75.00, 273.00],
+    ["M9", 75.00, 276.00], ["M9", 25.00, 314.00], ["M9", 25.00, 317.00], ["M9", 25.00, 320.00],
+    ["M9", 25.00, 323.00], ["M9", 25.00, 326.00], ["M9", 75.00, 314.00], ["M9", 75.00, 317.00],
+    ["M9", 75.00, 320.00], ["M9", 75.00, 323.00], ["M9", 75.00, 326.00],
 ]
 sources.VSS = [
-    ["M9", 32.08, 50.0], ["M9", 32.08, 100.0], ["M9", 32.08, 150.0], ["M9", 32.08, 200.0],
-    ["M9", 32.08, 250.0], ["M9", 32.08, 300.0], ["M9", 82.08, 50.0], ["M9", 82.08, 100.0],
-    ["M9", 82.08, 150.0], ["M9", 82.08, 200.0], ["M9", 82.08, 250.0], ["M9", 82.08, 300.0],
-    ["M9", 132.08, 50.0], ["M9", 132.08, 100.0], ["M9", 132.08, 150.0], ["M9", 182.08, 50.0],
-    ["M9", 182.08, 100.0], ["M9", 182.08, 150.0], ["M9", 232.08, 50.0], ["M9", 232.08, 100.0],
-    ["M9", 232.08, 150.0],
+    ["M9", 50.00, 39.00], ["M9", 50.00, 42.00], ["M9", 50.00, 45.00], ["M9", 50.00, 48.00],
+    ["M9", 50.00, 51.00], ["M9", 100.00, 39.00], ["M9", 100.00, 42.00], ["M9", 100.00, 45.00],
+    ["M9", 100.00, 48.00], ["M9", 100.00, 51.00], ["M9", 150.00, 39.00], ["M9", 150.00, 42.00],
+    ["M9", 150.00, 45.00], ["M9", 150.00, 48.00], ["M9", 150.00, 51.00], ["M9", 200.00, 39.00],
+    ["M9", 200.00, 42.00], ["M9", 200.00, 45.00], ["M9", 200.00, 48.00], ["M9", 200.00, 51.00],
+    ["M9", 50.00, 89.00], ["M9", 50.00, 92.00], ["M9", 50.00, 95.00], ["M9", 50.00, 98.00],
+    ["M9", 50.00, 101.00], ["M9", 100.00, 89.00], ["M9", 100.00, 92.00], ["M9", 100.00, 95.00],
+    ["M9", 100.00, 98.00], ["M9", 100.00, 101.00], ["M9", 150.00, 89.00], ["M9", 150.00, 92.00],
+    ["M9", 150.00, 95.00], ["M9", 150.00, 98.00], ["M9", 150.00, 101.00], ["M9", 200.00, 89.00],
+    ["M9", 200.00, 92.00], ["M9", 200.00, 95.00], ["M9", 200.00, 98.00], ["M9", 200.00, 101.00],
+    ["M9", 50.00, 139.00], ["M9", 50.00, 142.00], ["M9", 50.00, 145.00], ["M9", 50.00, 148.00],
+    ["M9", 50.00, 151.00], ["M9", 100.00, 139.00], ["M9", 100.00, 142.00], ["M9", 100.00, 145.00],
+    ["M9", 100.00, 148.00], ["M9", 100.00, 151.00], ["M9", 150.00, 139.00], ["M9", 150.00, 142.00],
+    ["M9", 150.00, 145.00], ["M9", 150.00, 148.00], ["M9", 150.00, 151.00], ["M9", 200.00, 139.00],
+    ["M9", 200.00, 142.00], ["M9", 200.00, 145.00], ["M9", 200.00, 148.00], ["M9", 200.00, 151.00],
+    ["M9", 50.00, 189.00], ["M9", 50.00, 192.00], ["M9", 50.00, 195.00], ["M9", 50.00, 198.00],
+    ["M9", 50.00, 201.00], ["M9", 100.00, 189.00], ["M9", 100.00, 192.00], ["M9", 100.00, 195.00],
+    ["M9", 100.00, 198.00], ["M9", 100.00, 201.00], ["M9", 50.00, 239.00], ["M9", 50.00, 242.00],
+    ["M9", 50.00, 245.00], ["M9", 50.00, 248.00], ["M9", 50.00, 251.00], ["M9", 100.00, 239.00],
+    ["M9", 100.00, 242.00], ["M9", 100.00, 245.00], ["M9", 100.00, 248.00], ["M9", 100.00, 251.00],
+    ["M9", 50.00, 289.00], ["M9", 50.00, 292.00], ["M9", 50.00, 295.00], ["M9", 50.00, 298.00],
+    ["M9", 50.00, 301.00], ["M9", 100.00, 289.00], ["M9", 100.00, 292.00], ["M9", 100.00, 295.00],
+    ["M9", 100.00, 298.00], ["M9", 100.00, 301.00], ["M9", 50.00, 339.00], ["M9", 50.00, 342.00],
+    ["M9", 50.00, 345.00], ["M9", 50.00, 348.00], ["M9", 50.00, 351.00], ["M9", 100.00, 339.00],
+    ["M9", 100.00, 342.00], ["M9", 100.00, 345.00], ["M9", 100.00, 348.00], ["M9", 100.00, 351.00],
 ]
+# End of feed points
 
 # Reserved bits of the response and flush words are driven low.
 [[allow]]
