@@ -29,15 +29,21 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Mean arrival at the registers of clk, the SRAMs left out
-set clk_pins [all_registers -clock_pins -clock [get_clocks clk]]
-set total 0.0
-foreach pin $clk_pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+# Mean arrival at each bank's registers, which the SRAMs of that bank must lead. Tiles sit
+# at different depths of the tree, so one mean for the whole die would spread the leads.
+set bank_arrivals [dict create]
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![regexp {^g_bank\\?\[([0-9]+)\\?\]\.} $name -> bank]} continue
+    dict lappend bank_arrivals $bank [get_property $pin arrival_max_rise]
 }
-set register_arrival [expr {$total / [llength $clk_pins]}]
-set sram_target [expr {$register_arrival - $sram_clock_lead}]
-puts [format "cts: mean register arrival %.1f ps, SRAM target %.1f ps" $register_arrival $sram_target]
+set sram_targets [dict create]
+dict for {bank arrivals} $bank_arrivals {
+    set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set sram_targets $bank [expr {$register_arrival - $sram_clock_lead}]
+    puts [format "cts: bank %s mean register arrival %.1f ps, SRAM target %.1f ps" \
+        $bank $register_arrival [dict get $sram_targets $bank]]
+}
 
 # Buffers of the clk tree, with the arrival at their outputs
 set tree {}
@@ -56,11 +62,17 @@ while {[llength $nets]} {
     set nets $next
 }
 
-# SRAM branch: a buffer for each tile's three clock pins, fed from the tree net whose arrival
-# brings the pins closest to the target. The buffer and its wires add 65 to 110 ps, most
-# of it in the wire from the tree, which can be 150 um long, so the eight most likely
-# nets are each tried and timed.
+# SRAM branch: a buffer beside each tile's three clock pins, fed from the tree net whose
+# arrival brings the pins closest to the target. The buffer and the wire from the tree add
+# 65 to 110 ps, and a tile far from the root may need a net of the tree's second level
+# over 200 um away, so the sixteen most likely nets are each tried and timed. A net later
+# than 40 ps before the target can't serve.
 set reach [expr {$sram_branch_reach * $dbu}]
+
+# A branch wire of 100 um or more is routed on M6 and M7, which the M5 estimate makes up to
+# 35 ps too slow, so the branches are timed with M7's resistance and then the tree's
+# estimate comes back.
+set_wire_rc -clock -layer M7
 proc sram_arrival {pins} {
     set total 0.0
     foreach pin $pins {
@@ -69,6 +81,7 @@ proc sram_arrival {pins} {
     expr {$total / [llength $pins]}
 }
 dict for {bank pins} $sram_pins {
+    set sram_target [dict get $sram_targets $bank]
     set x 0
     set y 0
     foreach pin $pins {
@@ -94,42 +107,41 @@ dict for {bank pins} $sram_pins {
         lassign $node inst tree_net arrival
         lassign [$inst getLocation] ix iy
         set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$distance > $reach} continue
+        if {$distance > $reach || $arrival > $sram_target - 40.0} continue
         set guess [expr {$arrival + 65.0 + 0.25 * $distance / $dbu}]
-        lappend candidates [list [expr {abs($guess - $sram_target)}] $tree_net $ix $iy]
+        lappend candidates [list [expr {abs($guess - $sram_target)}] $tree_net]
     }
     if {![llength $candidates]} {
         error "cts: no tree net within $sram_branch_reach um of the SRAMs of bank $bank"
     }
 
-    # The buffer stands either beside the SRAMs or at the tree buffer that feeds it, which
-    # then drives the long wire itself.
+    set spot [list [expr {$x - $half_width}] $y]
+    $buffer setLocation {*}$spot
     set best ""
     set best_error 1e9
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
-        lassign $candidate -> tree_net tap_x tap_y
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 15] {
+        set tree_net [lindex $candidate 1]
         [$buffer findITerm A] connect $tree_net
-        foreach spot [list [list [expr {$x - $half_width}] $y] [list $tap_x $tap_y]] {
-            $buffer setLocation {*}$spot
-            estimate_parasitics -placement
-            set error [expr {abs([sram_arrival $pins] - $sram_target)}]
-            if {$error < $best_error} {
-                set best [list $tree_net $spot]
-                set best_error $error
-            }
+        estimate_parasitics -placement
+        set error [expr {abs([sram_arrival $pins] - $sram_target)}]
+        if {$error < $best_error} {
+            set best $tree_net
+            set best_error $error
         }
         [$buffer findITerm A] disconnect
     }
-    lassign $best tree_net spot
-    [$buffer findITerm A] connect $tree_net
-    $buffer setLocation {*}$spot
+    [$buffer findITerm A] connect $best
+    estimate_parasitics -placement
+    puts [format "cts: bank %s SRAM branch from %s, %+.1f ps from its target" \
+        $bank [$best getName] [expr {[sram_arrival $pins] - $sram_target}]]
 }
+set_wire_rc -clock -layer M5
 detailed_placement
 estimate_parasitics -placement
 
 set sram_report [open $reports/cts_sram_clock.txt w]
-puts $sram_report [format "mean register arrival %.1f ps, target %.1f ps" $register_arrival $sram_target]
 dict for {bank pins} $sram_pins {
+    puts $sram_report [format "bank %s target %.1f ps" $bank [dict get $sram_targets $bank]]
     foreach pin $pins {
         set name [[$pin getInst] getName]/clk
         puts $sram_report [format "%-45s %6.1f ps" $name [get_property [get_pins $name] arrival_max_rise]]

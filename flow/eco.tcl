@@ -28,16 +28,69 @@ without_test_constants {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.txt
 }
 
+# SRAM branch trim. Hold repair and routing move each bank's register arrivals by up to
+# 30 ps after the branch was aimed, so a branch whose lead on the routed wires has left
+# 58 to 92 ps gets the buffer size that brings it nearest the middle of the window.
+set_mode func
+set branch_masters {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set bank_registers [dict create]
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    if {[regexp {^g_bank\\?\[([0-9]+)\\?\]\.} [get_full_name [get_cells -of_objects $pin]] -> bank]} {
+        dict lappend bank_registers $bank [get_property $pin arrival_max_rise]
+    }
+}
+proc branch_lead {bank register_mean} {
+    set arrivals {}
+    foreach iterm [[[ord::get_db_block] findNet sram_clock_$bank] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]
+    }
+    expr {$register_mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set branch_sizes [dict create]
+set trim_report [open $reports/eco_sram_branch.txt w]
+dict for {bank arrivals} $bank_registers {
+    set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set buffer [[ord::get_db_block] findInst sram_clock_buffer_$bank]
+    set original [[$buffer getMaster] getName]
+    set lead [branch_lead $bank $register_mean]
+    set line [format "bank %s lead %.1f ps with %s" $bank $lead $original]
+    if {$lead < 58.0 || $lead > 92.0} {
+        set best $original
+        set best_error [expr {abs($lead - 75.0)}]
+        foreach size $branch_masters {
+            replace_cell [get_cells sram_clock_buffer_$bank] ${size}_ASAP7_75t_L
+            set trial [branch_lead $bank $register_mean]
+            if {abs($trial - 75.0) < $best_error} {
+                set best ${size}_ASAP7_75t_L
+                set best_error [expr {abs($trial - 75.0)}]
+                set best_lead $trial
+            }
+        }
+        replace_cell [get_cells sram_clock_buffer_$bank] $original
+        if {$best ne $original} {
+            dict set branch_sizes $bank $best
+            append line [format ", %s expected to give %.1f ps" $best $best_lead]
+        }
+    }
+    puts $trim_report $line
+    puts "eco: $line"
+}
+close $trim_report
+
 # Repair only when something misses: a new route costs most of this stage
 set setup_slack [scene_slack func_slow max]
 set hold_slack [tcl::mathfunc::min {*}[lmap scene $scenes { scene_slack $scene min }]]
 set electrical [file size $reports/eco_before_electrical.txt]
 set repaired 0
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || [dict size $branch_sizes]} {
     set repaired 1
     set_routing_layers -signal $signal_layers -clock $clock_layers
     remove_fillers
     global_route -start_incremental
+    dict for {bank master} $branch_sizes {
+        replace_cell [get_cells sram_clock_buffer_$bank] $master
+    }
     without_test_constants { repair_design -slew_margin 10 }
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $hold_margin

@@ -80,12 +80,13 @@ set scan_chains 16
 set core_chains 15
 
 # Clock tree. The SRAM clock pins hang on a branch of their own, aimed this far ahead of
-# the mean arrival at the registers. Most tiles land up to 30 ps later than the aim, so
-# it lies near the far end of the 50 to 100 ps lead that the lookup path wants.
+# the mean arrival at their bank's registers. Routing moves a bank's lead by up to 30 ps
+# either way, and the ECO stage can take 30 ps off a lead by a smaller branch buffer but add
+# only 3 ps by a larger one, so the aim lies near the top of the 50 to 100 ps window.
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set sram_clock_lead 90
-set sram_branch_reach 150.0
+set sram_branch_reach 230.0
 
 # Timing repair after the tree
 set hold_margin 10
