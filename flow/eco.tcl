@@ -29,8 +29,9 @@ without_test_constants {
 }
 
 # SRAM branch trim. Hold repair and routing move each bank's register arrivals by up to
-# 30 ps after the branch was aimed, so a branch whose lead on the routed wires has left
-# 58 to 92 ps gets the buffer size that brings it nearest the middle of the window.
+# 35 ps after the branch was aimed, so a branch whose lead on the routed wires has left
+# 58 to 92 ps gets the buffer size that brings it back just inside. A smaller lead costs
+# the lookup paths that start at the SRAMs as much, so a long lead is cut only to 88 ps.
 set_mode func
 set branch_masters {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 set bank_registers [dict create]
@@ -56,14 +57,15 @@ dict for {bank arrivals} $bank_registers {
     set lead [branch_lead $bank $register_mean]
     set line [format "bank %s lead %.1f ps with %s" $bank $lead $original]
     if {$lead < 58.0 || $lead > 92.0} {
+        set aim [expr {$lead > 92.0 ? 88.0 : 62.0}]
         set best $original
-        set best_error [expr {abs($lead - 75.0)}]
+        set best_error [expr {abs($lead - $aim)}]
         foreach size $branch_masters {
             replace_cell [get_cells sram_clock_buffer_$bank] ${size}_ASAP7_75t_L
             set trial [branch_lead $bank $register_mean]
-            if {abs($trial - 75.0) < $best_error} {
+            if {abs($trial - $aim) < $best_error} {
                 set best ${size}_ASAP7_75t_L
-                set best_error [expr {abs($trial - 75.0)}]
+                set best_error [expr {abs($trial - $aim)}]
                 set best_lead $trial
             }
         }
