@@ -160,21 +160,25 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.7 V typical. The figures
-below are estimates, because the memory views are typical-only and no
-activity from the workload run is in them yet.
+below come from the workload run of the whole sign-off run full-2, at the
+typical corner. The memory views are typical-only, so the macro figures are
+those of their Liberty files.
 
 ==========================================  ==========
 Load                                        Power
 ==========================================  ==========
-16 x 256x128 macros at 3.5 mW               56.0 mW
-8 x 256x32 macros at 1.2 mW                 9.6 mW
-Logic (estimate)                            about 40 mW
-Total at the typical corner                 about 105 mW (150 mA)
+16 x 256x128 and 8 x 256x32 macros          141.1 mW
+Logic, clock tree included                  21.7 mW
+Total                                       162.8 mW (233 mA)
 ==========================================  ==========
 
-The block's power grid ends in an M8 and M9 mesh, and its static drop of
-2.5% per rail is analyzed from the chip's bump sites, one per rail every
-50 um in each direction. Any drop above the bumps belongs to the chip.
+The block's power grid ends in an M9 mesh of 2 um straps at a 10 um pitch,
+and its static drop of 2.5% per rail is analyzed from the chip's bump sites,
+one per rail every 50 um in each direction. The block expects its VDD bumps at
+(25, 20) um from its lower left corner plus multiples of 50 um, and its VSS
+bumps 25 um off in both directions, each on a pad of at least 16 um. Then an
+M9 strap of the right rail runs under the middle of every pad. Any drop above
+the bumps belongs to the chip.
 
 Floorplan and pins
 ------------------

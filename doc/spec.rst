@@ -437,18 +437,41 @@ run's activity.
 The static drop limit is 2.5% per rail, 0.025 x 0.7 V = 17.5 mV on VDD and the
 same on VSS. The block is one level, so the limit is not shared out inside it.
 
-The grid has three parts:
+The workload gives more than this estimate. In the whole sign-off run full-2
+the block drew 162.8 mW, and the macros' Liberty views 141.1 mW of it (about
+6.65 mW for each 256x128 and 4.33 mW for each 256x32). So the grid is sized for
+about 230 mA, most of it drawn through the macros' M4 supply pins.
 
-- M1 rails along the standard-cell rows
-- M5 and M6 straps, with an M5 strap over the M4 supply pins of each macro,
-  which M5 crosses at right angles and reaches by vias
-- an M8 and M9 mesh on top
+The grid has these layers:
+
+=====  ================================  =======================================
+Layer  Shape                             Joins
+=====  ================================  =======================================
+M1     rails along the rows              M2 rails, through every V1 on the rail
+M2     rails over the M1 rails           M5 straps
+M5     0.12 um straps at 5.4 um          M4 supply pins of the macros, M6 straps
+M6     0.288 um straps at 5.4 um         M7 straps
+M7     0.544 um straps at 5 um           M8 straps
+M8     2.0 um straps at 10 um            M9 straps
+M9     2.0 um straps at 10 um            the bumps
+=====  ================================  =======================================
+
+Each pitch is for one VDD and one VSS strap. M6 and M8 run the same way, so
+the M7 straps join them. Without them the two met only where they overlapped,
+and the first whole run read 30.9% drop. The M7 straps take about a quarter of
+the M7 tracks, which signal routing can spare (it used 107 mm of M7 before the
+straps). The M2 rails cap each V1 of the rails, so a signal V1 on the next M2
+track keeps the deck's corner spacing.
 
 We analyze the drop from the chip's bump sites, one per rail every 50 um in
-each direction, with the source points on the M9 straps under each bump. A
-source on each M9 strap would hide the drop along M9. Over the 58,800 um2 of
-the L that is about 58,800 / 2,500 = 24 bumps per rail, so each carries about
-150 / 24 = 6 mA on average.
+each direction. VDD bumps stand at (25, 20) um plus multiples of 50 um, and VSS
+bumps 25 um off in both directions, so each rail has seven rows over the west
+arm. A bump is left out where its 16 um pad would leave the L, which leaves 23
+VDD and 20 VSS bumps. The mesh offset puts an M9 strap of the right rail under
+every bump. The source points are five points along that strap, 3 um apart,
+where the pad covers it, and `scripts/bump_sources.py` writes them into the
+sign-off configuration. A source on every M9 strap would hide the drop along
+M9. Each bump carries about 230 / 23 = 10 mA on average.
 
 Sizes and margins
 -----------------

@@ -19,3 +19,6 @@ route,11.4,0.0,7.7,0,0,40737,95474,route_signoff,2026-12-20
 floorplan_check,,,,0,,37666,,outline_freeze,2026-12-20
 final,7.6,0.0,5.5,0,0,40871,97613,outline_freeze,2026-12-20
 final,9.2,0.0,3.9,0,0,40656,95065,ir_grid,2026-12-20
+final,9.2,0.0,5.6,0,0,40683,95204,ir_grid,2026-12-20
+final,11.5,0.0,11.2,0,0,41071,100574,sram_branch_trim,2026-12-20
+signoff,16.3,0.0,10.9,0,0,41071,100550,signoff_full-2,2026-12-20

@@ -7,18 +7,18 @@ in eight banks of 256 sets by four ways, replaces by stream ownership with
 handoff and hot-set counters, sends dirty victims to the back end on a flush
 port and freed buffer slots to the buffer manager on a release port. It is
 one flat level, `roseburg_swc`, implemented in ASAP7 at 1.11 GHz (900 ps) with
-24 SRAM macros and about 97,600 placed cells in an L-shaped outline.
+24 SRAM macros and about 100,600 placed cells in an L-shaped outline.
 
 ![layout](runs/layout_small.png)
 
 ## Status
 
 The RTL is frozen and the outline is set from it (62,160 um2 L, bounding box
-240 x 354 um, 84,960 um2). The design is **not signed off**. The one whole
-sign-off run so far (`full-1`, on the layout from before the outline was set
-at freeze) passed 25 checks and failed the static drop, DRC, mutants and the
-record; the bench has since caught the mutants. Every miss stands in
-`signoff/pending` with its figure and cause.
+240 x 354 um, 84,960 um2). The design is **not signed off**. The whole
+sign-off run `full-2` on the frozen outline, with the flow of commit
+c682087, passed every check that judges the design (26 passed, none failed but the
+three open-item rows that it showed to be met). `signoff/pending` is now
+empty, and a confirming whole run without those rows is under way.
 
 Closed:
 
@@ -28,48 +28,46 @@ Closed:
   with its reference model, passing in both simulators; the mutant draw
   catches 26 of 30 over all modules and 16 of 20 in control logic
 - constraints for both modes; flow from synthesis to GDS and hand-off views;
-  routed timing met in both modes at both corners, by sign-off on the earlier
-  outline and by the flow's own timing on the frozen one
+  routed timing met in both modes at both corners by sign-off (`full-2`)
+- static drop: 1.44% on VDD and 1.55% on VSS against 2.5%, from the bump
+  sites (`full-2`, grid in `runs/ir_grid.rst`)
 - own checks (scan shift, four-state reset, SLVT share, SRAM clock lead,
-  floorplan and scan targets, withdrawn macro, layout gate), each shown failing
-  on a bad input; equivalence of the final netlist with the RTL
+  floorplan and scan targets, withdrawn macro, feed points against the bump
+  plan, layout gate), each shown failing on a bad input; equivalence of the
+  final netlist with the RTL
 
 Open:
 
-- static drop: 30.9% on VDD and 13.2% on VSS against 2.5% (`full-1`); a grid
-  with M7 straps reached 13.0% and 7.4% in a trial (`runs/ir_grid.rst`)
-- DRC: 12,506 V6 spacing markers in the grid's via arrays, 209 V1 and 9 M7
-  markers near the notch edge (`full-1`, 168 of 840 windows)
-- no whole sign-off run on the frozen outline yet, and none recorded
+- a whole sign-off run that prints SIGNOFF PASS: `full-2` failed only on the
+  three pending rows under which nothing failed any more
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps | worst setup slack +19.2 ps (func SS +70.5 ps) | sign-off `full-1` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | worst +6.4 ps (func FF), shift FF +12.2 ps | sign-off `full-1` |
-| routed setup and hold on the frozen outline | >= 0 | +7.6 ps at SS, +5.5 ps at FF | flow, `outline_freeze` |
+| core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps | worst setup slack +16.3 ps (func SS) | sign-off `full-2` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | worst +10.9 ps (func FF), +25.8 ps at SS | sign-off `full-2` |
 | lookup latency, uncontended | <= 6 cycles | 5 | bench `+test=workload` |
 | same-set operations | >= 1.0 per cycle | 1.000 | bench `+test=workload` |
 | dual issue on different banks | >= 2.0 per cycle | 2.000 | bench `+test=workload` |
 | alternating banks, queue-bound mix | reported | 2.000, 1.030 | bench `+test=workload` |
-| SLVT share | <= 25% of cells | 7.1% of 97,589 | `make check-slvt`, frozen outline |
-| static IR drop per rail | <= 2.5% | 30.9% VDD, 13.2% VSS | sign-off `full-1` (open) |
-| power on the workload | about 105 mW (plan) | 163.1 mW | sign-off `full-1` |
+| SLVT share | <= 25% of cells | 9.6% of 100,550 | `make check-slvt` |
+| static IR drop per rail | <= 2.5% | 1.44% VDD, 1.55% VSS | sign-off `full-2` |
+| power on the workload | about 105 mW (plan) | 162.8 mW, 141 mW of it in the macros | sign-off `full-2` |
 | starting utilization over the L | 62% | 62.0% (38,545 of 62,160 um2) | `outline_freeze` |
-| cells | about 82,000 | 78,461 synthesized, 97,613 placed | synthesis, `outline_freeze` |
+| cells | about 82,000 | 78,125 synthesized, 100,550 placed | sign-off `full-2` |
 | SRAM macros | 24 | 24 | floorplan-only run |
 | withdrawn 256x256 macro | none | none in netlist or GDS | `make check-withdrawn` |
-| scan | 16 chains | 15 of 1,391 to 1,392 flops on clk, 1 of 61 on reg_clk | `make check-scan`, frozen outline |
-| SRAM clock lead over bank registers | 50 to 100 ps | 55 to 99 ps | `make check-clock-arrival`, frozen outline |
+| scan | 16 chains | 15 of 1,391 to 1,392 flops on clk, 1 of 61 on reg_clk | `make check-scan` |
+| SRAM clock lead over bank registers | 50 to 100 ps | 59.0 to 95.2 ps | `make check-clock-arrival` |
 
 The SRAM timing views are typical only, so every figure on a path through a
 macro is an estimate. The RTL of every figure is that of commit b84ce34,
-which has not changed since. Sign-off `full-1` ran on the layout of the flow
-as committed in bf77b4c with the 60,000 um2 outline, and `outline_freeze` on
-the flow of commit 2649908. The rows marked "frozen outline" come from a run
-of the continuous-integration script on a clean checkout of commit d3b170a,
-whose flow is that of 2649908. The records are in `runs/`.
+which has not changed since. Sign-off `full-2` and the own checks ran on the
+layout of the flow as committed in c682087, built at 8 threads, and
+`outline_freeze` on the flow of commit 2649908. The records are in `runs/`,
+with the first whole run (`full-1`, on the outline from before the freeze) in
+`runs/signoff_full-1.rst`.
 
 ## Layout of the repository
 
