@@ -73,4 +73,5 @@ the deck ran on 173 of 864 windows; the SRAMs' timing and power views are
 typical only; LVS traced metal to pins and extracted no device; four of
 65,653 compare points of the rtl check rest on random cycles.
 
-A confirming run with the rows taken out is in runs/signoff_full-3.rst.
+The confirming run with the rows taken out, which printed SIGNOFF PASS, is in
+runs/signoff_full-3.rst.

@@ -14,11 +14,12 @@ one flat level, `roseburg_swc`, implemented in ASAP7 at 1.11 GHz (900 ps) with
 ## Status
 
 The RTL is frozen and the outline is set from it (62,160 um2 L, bounding box
-240 x 354 um, 84,960 um2). The design is **not signed off**. The whole
-sign-off run `full-2` on the frozen outline, with the flow of commit
-c682087, passed every check that judges the design (26 passed, none failed but the
-three open-item rows that it showed to be met). `signoff/pending` is now
-empty, and a confirming whole run without those rows is under way.
+240 x 354 um, 84,960 um2). The design is **signed off**: the whole sign-off
+run `full-3` printed SIGNOFF PASS (29 checks passed, 5 not applicable) on the
+routed layout of the flow of commit c682087, and the project's own scripts
+passed on the same layout. A clean checkout rebuilds that layout exactly (the
+continuous-integration script's final DEF is identical to the signed-off one).
+`signoff/pending` is empty.
 
 Closed:
 
@@ -28,9 +29,10 @@ Closed:
   with its reference model, passing in both simulators; the mutant draw
   catches 26 of 30 over all modules and 16 of 20 in control logic
 - constraints for both modes; flow from synthesis to GDS and hand-off views;
-  routed timing met in both modes at both corners by sign-off (`full-2`)
+  routed timing met in both modes at both corners by sign-off (`full-3`)
 - static drop: 1.44% on VDD and 1.55% on VSS against 2.5%, from the bump
-  sites (`full-2`, grid in `runs/ir_grid.rst`)
+  sites (`full-2`, grid in `runs/ir_grid.rst`); DRC with no marker outside
+  the rules that stock blocks break (`full-3`, 173 of 864 windows)
 - own checks (scan shift, four-state reset, SLVT share, SRAM clock lead,
   floorplan and scan targets, withdrawn macro, feed points against the bump
   plan, layout gate), each shown failing on a bad input; equivalence of the
@@ -38,8 +40,12 @@ Closed:
 
 Open:
 
-- a whole sign-off run that prints SIGNOFF PASS: `full-2` failed only on the
-  three pending rows under which nothing failed any more
+- eight mutants survive the bench in run `full-3` (four of 30 over all
+  modules, four of 20 in control logic); the draw passes its bars, but each
+  survivor still wants a test that kills it
+- continuous integration takes about 54 minutes, against the 30 aimed at
+- the SRAMs' timing and power views are typical only, so every figure on a
+  path through a macro, and the macros' 141 mW, are estimates
 
 ## Targets and results
 
@@ -61,10 +67,10 @@ Open:
 | scan | 16 chains | 15 of 1,391 to 1,392 flops on clk, 1 of 61 on reg_clk | `make check-scan` |
 | SRAM clock lead over bank registers | 50 to 100 ps | 59.0 to 95.2 ps | `make check-clock-arrival` |
 
-The SRAM timing views are typical only, so every figure on a path through a
-macro is an estimate. The RTL of every figure is that of commit b84ce34,
-which has not changed since. Sign-off `full-2` and the own checks ran on the
-layout of the flow as committed in c682087, built at 8 threads, and
+The RTL of every figure is that of commit b84ce34, which has not changed
+since. Sign-off `full-2` and `full-3` and the own checks ran on the layout of
+the flow as committed in c682087, built at 8 threads (`full-3` gave the same
+figures within the record's 2%), and
 `outline_freeze` on the flow of commit 2649908. The records are in `runs/`,
 with the first whole run (`full-1`, on the outline from before the freeze) in
 `runs/signoff_full-1.rst`.
