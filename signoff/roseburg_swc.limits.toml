@@ -107,3 +107,8 @@ min = 2.0
 [[goal]]
 figure = "bench_same_set_ops_per_cycle"
 min = 1.0
+
+# Outline set at RTL freeze from the 62% starting utilization: 240 x 354 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 84960
