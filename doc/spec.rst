@@ -341,6 +341,30 @@ within each domain and stitched by location after global placement. Every flop
 is a scan flop except the reset synchronizers, which ``test_mode`` bypasses.
 Clock gates take their test enable from ``scan_en``.
 
+SRAM clock branch
+^^^^^^^^^^^^^^^^^
+
+The three SRAM clock pins of a bank hang on a buffer of their own, which must
+give them the edge 50 to 100 ps ahead of the mean arrival at that bank's
+registers (see Sizes and margins). The tree stage aims each branch 90 ps ahead
+and picks its tree net on placement estimates. It can't see the routed wires,
+and hold repair and routing then move a bank's registers more than its
+branch. The banks fed from the tree's second level came out 25 to 35 ps
+further ahead after routing than at the tree, and in the layout of commit
+c682087 banks 4, 6 and 7 led by 125.6, 115.1 and 120.1 ps.
+
+The trim in the ECO stage is therefore part of the design and not a repair.
+That stage times the routed wires, measures each bank's lead and gives a
+branch outside 58 to 92 ps the buffer size that brings it back inside. Only
+the size of the branch buffer changes, so the branch keeps the tree net it
+was given and no connection is made anew. A smaller buffer takes 30 to 50 ps
+off a lead, while a larger one adds only about 3 ps, which is why the tree
+aims near the top of the window. A long lead is cut only to 88 ps, because
+the lookup paths start at the SRAM clock pins: cutting banks 4, 6 and 7 to
+about 70 ps took setup at SS from +2.2 to -9.6 ps. With the trim the leads
+of that layout are 59.0 to 95.2 ps and setup is met by +11.5 ps
+(``runs/sram_branch_trim.rst``).
+
 Floorplan
 ---------
 
@@ -431,18 +455,57 @@ The macros draw most of the power. At the memory release's figures they take
 16 x 3.5 + 8 x 1.2 = 56.0 + 9.6 = 65.6 mW. We estimate about 40 mW for the
 logic, so the block draws about 105 mW at the typical corner, which is
 105 / 0.7 = 150 mA at 0.7 V. All of these are estimates. The memory views are
-typical-only, and the logic figure will be replaced by one from the workload
-run's activity.
+typical-only, and the workload run's activity has since replaced the logic
+figure.
+
+The workload gives more than this estimate. The sign-off power check runs it
+on the final netlist with extracted wires at the typical corner and prices
+every instance by its Liberty view. The macros' views carry power of their own
+(energy on the clock and input pins, and leakage), and the sign-off
+configuration adds the memory release's figure to each macro instance on top
+(``[power.macro_mw]`` in the locked limits). Each macro is therefore counted
+twice, once by its view and once by the release. The split below is that of
+the whole sign-off run full-3 on the layout of the flow of commit c682087,
+as ``make power-split`` reads it from the run's power and drop reports (a
+later run is read with ``POWER_RUN=build/signoff/NAME``):
+
+==================================================  ============
+Part                                                Power (mW)
+==================================================  ============
+Macros, Liberty views (16 x 3.15, 8 x 3.13)         75.53
+Macros, release figures (16 x 3.5, 8 x 1.2)         65.60
+Standard cells, internal                            14.27
+Standard cells, switching                           7.22
+Standard cells, leakage                             0.17
+Total                                               162.79
+Clock tree, part of the standard cells above        7.07
+==================================================  ============
+
+The macros' Liberty row is almost all internal power (71.87 mW), with 3.09 mW
+of leakage and 0.56 mW of switching on the nets that the macros drive. The
+clock tree row covers the 946 tree buffers, the 8 SRAM branch buffers and the
+168 clock gates.
 
 The static drop limit is 2.5% per rail, 0.025 x 0.7 V = 17.5 mV on VDD and the
 same on VSS. The block is one level, so the limit is not shared out inside it.
+The drop of full-3 was solved with the total of 162.79 mW, each macro with its
+Liberty power and the release figure added, so the double count is in the
+drop too. It read 1.44% (10.1 mV) on VDD and 1.55% (10.9 mV) on VSS.
 
-The workload gives more than this estimate. In the whole sign-off run full-2
-the block drew 162.8 mW, and the macros' Liberty views 141.1 mW of it (about
-6.65 mW for each 256x128 and 4.33 mW for each 256x32). So the grid is sized for
-about 230 mA, most of it drawn through the macros' M4 supply pins.
+With the macros at the release figures alone the block would draw 65.60 +
+21.66 = 87.26 mW, and we have not solved the drop for that. The grid is a
+linear network fed at ideal points, so the drop at a node is a sum of one
+term for each current. Leaving out the macros' Liberty power scales a
+macro's term by 65.60 / 141.13 = 0.465 and leaves a standard cell's as it is.
+We estimate the drop by scaling it with the share of the whole current that
+is left, 87.26 / 162.79 = 0.536, which gives about 0.77% (5.4 mV) on VDD and
+0.83% (5.8 mV) on VSS. This is an estimate. The true figure lies between
+0.465 and 1 times the drop of full-3. The limit is judged on the larger of
+the two figures, which is the sign-off one with the double count, so the
+drop of full-3 is the figure of record.
 
-The grid has these layers:
+The grid is sized for the sign-off total, about 230 mA at 0.7 V, most of it
+drawn through the macros' M4 supply pins. It has these layers:
 
 =====  ================================  =======================================
 Layer  Shape                             Joins
