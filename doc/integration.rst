@@ -72,9 +72,42 @@ offered flush entry is held at issue until that entry is taken. If
 Resets
 ------
 
-``rst_n`` clears the whole core, cache contents included. Dirty data that is
-still in a way is lost, and the slots held by ways are not released, so the
-system must bring the cache to rest before it resets the core:
+The block has two resets, ``rst_n`` for the core on ``clk`` and ``reg_rst_n``
+for the register front end on ``reg_clk``. Each is asserted asynchronously,
+gates the ready and valid outputs of its domain at once and is released
+through a two-flop synchronizer of its own. The register side sees ``rst_n``
+through a third synchronizer, on ``reg_clk``. Either reset may be asserted
+alone and at any time, and the two need no order between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - What it does
+     - What the chip sees
+   * - ``rst_n`` alone
+     - Clears the whole core: ways, queues, configuration and counters. The
+       register side restarts its handshake, and ``csr_ack`` stays low while
+       either reset pin is low.
+     - No transfer completes at the edge on which the reset arrives. After
+       release the banks sweep all 256 sets. A register access in progress
+       waits without ``csr_ack`` and is performed after the sweep.
+   * - ``reg_rst_n`` alone
+     - Clears only the register front end and drops ``csr_ack``. The cache,
+       the queues and the configuration are not touched.
+     - An access that the core had already taken completes in the core. The
+       requester must start it again after the reset ends.
+
+The bench covers both cases: ``+test=reset_core`` asserts ``rst_n`` on a
+handshake of every port and on an acknowledge, and ``+test=reset_register``
+asserts ``reg_rst_n`` on a core handshake and on an acknowledge with traffic
+running. ``+test=register_sweep`` moves each reset over 20 offsets of a read
+and a write.
+
+Because ``rst_n`` clears the cache contents, dirty data still in a way is
+lost, and the slots held by ways are not released. The system must bring the
+cache to rest before it resets the core:
 
 1. Stop host writes.
 2. FLUSH all dirty pages, and let the back end take and program all flush
@@ -90,10 +123,6 @@ system must bring the cache to rest before it resets the core:
 After a core reset the buffer manager must take back the slots that the ways
 held, because none of them will come back on the release port. Slots that the
 back end took with hand-over entries are still the back end's to free.
-
-``reg_rst_n`` resets only the register front end. It may be asserted at any
-time, and the two resets need no order between them. An access that was in
-progress when ``reg_rst_n`` was asserted must be started again.
 
 Register port
 -------------
@@ -129,73 +158,198 @@ Clock        func    shift   Setup uncertainty  Hold uncertainty
 ``reg_clk``  10 ns   10 ns   27 ps              8 ps
 ===========  ======  ======  =================  ================
 
-Each interface has an input and output delay budget outside the block, taken
-against the clock of its ports. The table gives the functional mode. In shift
-mode every port is budgeted at 40% of its 10 ns clock.
+Each interface has an input and output delay budget outside the block. The
+budgets count from the mean clock arrival at the block's registers, so the
+block's own clock insertion delay is not part of them, and the timing model of
+the hand-off carries it. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and
+every output sees 5 fF. The table gives the functional mode, and the locked
+sign-off limits hold the same figures. In shift mode every port is budgeted
+at 40% of its 10 ns clock.
 
-=================================  ==========  ======================
-Ports                              Clock       Input and output delay
-=================================  ==========  ======================
-``host_*``                         clk         360 ps
-``be_*``, ``flush_*``              clk         450 ps
-``release_*``                      clk         320 ps
-``csr_*``                          reg_clk     4.5 ns
-``rst_n``                          clk         360 ps
-``reg_rst_n``                      reg_clk     4 ns
-``scan_*``, ``test_mode``          by chain    40% of the period
-=================================  ==========  ======================
+=========================================  ==========  ======================
+Ports                                      Clock       Input and output delay
+=========================================  ==========  ======================
+``host_*``                                 clk         360 ps
+``be_*``, ``flush_*``                      clk         450 ps
+``release_*``                              clk         320 ps
+``csr_*``                                  reg_clk     4.5 ns
+``scan_in[14:0]``, ``scan_out[14:0]``      clk         360 ps
+``scan_in[15]``, ``scan_out[15]``          reg_clk     4 ns
+``scan_en``, ``test_mode``                 both        360 ps and 4 ns
+=========================================  ==========  ======================
+
+The resets have no budget against a clock edge. Their paths are bounded from
+the pin instead, and a bound to an output includes that output's own budget,
+so 300 ps of it lies inside the block:
+
+=========================  ==============================================  =======
+From                       To                                              Bound
+=========================  ==============================================  =======
+``rst_n``                  ``be_req_ready``, ``be_rsp_valid``,             750 ps
+                           ``flush_valid``
+``rst_n``                  ``host_req_ready``, ``host_rsp_valid``          660 ps
+``rst_n``                  ``release_valid``                               620 ps
+``rst_n``, ``reg_rst_n``   ``csr_ack``                                     4.8 ns
+``rst_n``                  every other register, clock gate and SRAM       900 ps
+``reg_rst_n``              every other register                            10 ns
+=========================  ==============================================  =======
+
+The last two rows give one period of the reset's own clock, so the second
+edge after an assertion finds the whole domain in reset.
 
 Scan
 ----
 
 The block has 16 scan chains. Chains 0 to 14 are clocked by ``clk`` and
 chain 15 by ``reg_clk``, and ``scan_in[i]`` and ``scan_out[i]`` belong to
-chain ``i``. Shift runs at 100 MHz on both clocks with ``scan_en`` and
+chain ``i``. Every flop is on a chain except the six reset synchronizer flops.
+In the layout of the flow of commit c682087 the chains hold:
+
+=======  ===========  ===========  ==============================
+Chain    Clock        Flops        Ports
+=======  ===========  ===========  ==============================
+0        ``clk``      1,391        ``scan_in[0]``, ``scan_out[0]``
+1 to 14  ``clk``      1,392 each   ``scan_in[i]``, ``scan_out[i]``
+15       ``reg_clk``  61           ``scan_in[15]``, ``scan_out[15]``
+=======  ===========  ===========  ==============================
+
+The chains are stitched by location after global placement, so their order
+follows the layout and changes with it. No chain ends on the first flop of a
+synchronizer. Shift runs at 100 MHz on both clocks with ``scan_en`` and
 ``test_mode`` at 1. ``test_mode`` bypasses the reset synchronizers, so the
-tester controls both resets directly. The clock gates take their test enable
-from ``scan_en``. In functional mode ``scan_en`` and ``test_mode`` must be
-held at 0.
+tester controls both resets directly. ``scan_en`` reaches the 20,940 scan
+flops and the 168 clock gates, which take their test enable from it, through
+a buffer tree of 1,215 cells. In functional mode ``scan_en`` and
+``test_mode`` must be held at 0. ``make check-scan`` shifts a pattern through
+all 16 chains of the routed netlist.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 0.7 V typical. The figures
-below come from the workload run of the whole sign-off run full-2, at the
-typical corner. The memory views are typical-only, so the macro figures are
-those of their Liberty files.
+The block has one supply pair, VDD and VSS, at 0.7 V typical. Both are pinned
+as the block's M9 straps, 2 um wide and 10 um apart for each rail, VSS at
+x = 10 to 230 um and VDD at x = 15 to 235 um. Straps west of x = 120 um run
+the full height, and the others end at the top of the south arm.
 
-==========================================  ==========
-Load                                        Power
-==========================================  ==========
-16 x 256x128 and 8 x 256x32 macros          141.1 mW
-Logic, clock tree included                  21.7 mW
-Total                                       162.8 mW (233 mA)
-==========================================  ==========
+On the workload of the whole sign-off run full-3, at the typical corner, the
+block draws 162.8 mW (233 mA), and 141.1 mW of it is counted in the macros.
+That count takes each macro twice, once by its typical Liberty view and once
+by the memory release's figure, which the sign-off configuration adds. With
+the release figures alone the block draws 87.3 mW. The full split and the
+drop that goes with each figure are in the specification, section Power.
 
-The block's power grid ends in an M9 mesh of 2 um straps at a 10 um pitch,
-and its static drop of 2.5% per rail is analyzed from the chip's bump sites,
-one per rail every 50 um in each direction. The block expects its VDD bumps at
-(25, 20) um from its lower left corner plus multiples of 50 um, and its VSS
-bumps 25 um off in both directions, each on a pad of at least 16 um. Then an
-M9 strap of the right rail runs under the middle of every pad. Any drop above
-the bumps belongs to the chip.
+The static drop is analyzed from the chip's bump sites, and the block's
+figures hold only for this bump plan. Coordinates are in um from the block's
+lower left corner:
+
+======  ===============================================  =====  ===========
+Rail    Bump centres                                     Bumps  Feed points
+======  ===============================================  =====  ===========
+VDD     x = 25, 75, 125, 175, 225 at y = 20, 70, 120;    23     115
+        x = 25, 75 at y = 170, 220, 270, 320
+VSS     x = 50, 100, 150, 200 at y = 45, 95, 145;        20     100
+        x = 50, 100 at y = 195, 245, 295, 345
+======  ===============================================  =====  ===========
+
+Each bump has a pad of at least 16 um, and an M9 strap of its rail runs under
+the middle of the pad. A bump whose pad would leave the L is left out. The
+analysis feeds each bump at five points along that strap, 3 um apart and up
+to 6 um from the bump's centre. ``scripts/bump_sources.py`` writes them into
+the ``[power]`` block of the sign-off configuration, and ``make
+check-bump-sources`` checks them against this plan and the grid's pitch.
+
+With the sign-off power of 162.8 mW the drop in full-3 was 1.44% (10.1 mV) on
+VDD and 1.55% (10.9 mV) on VSS, against 2.5%. The worst points lie on the
+macros of banks 7 and 4 in the west arm. A bump that is moved off its strap or
+left out raises the block's drop (``runs/ir_grid.rst`` shows how much the bump
+origin alone moved it). Any drop above the bumps belongs to the chip.
 
 Floorplan and pins
 ------------------
 
-The block is an L. The buffer manager takes the northeast notch, which is
-about 28% of the bounding box (specification, Floorplan). Pins are placed by
-side:
+The block is an L in a bounding box of 240 x 354 um. In the layout of the
+flow of commit c682087 it holds 24 macros and 100,550 placed standard cells
+(``make cell-breakdown`` says where they come from). The buffer manager takes
+the northeast notch, 120 x 190 um from (120, 164) to (240, 354) um, and abuts
+the block along the notch's two inner edges: the west arm's east edge
+(x = 120 um, y = 164 to 354 um) and the south arm's top edge (y = 164 um,
+x = 120 to 240 um). The block has no shape inside the notch. Its release pins
+stand on those two edges within 8 um of the inner corner, so the buffer
+manager's own release pins belong near (120, 164) um.
 
-=============================  ===========================================
-Side                           Pins
-=============================  ===========================================
-West, at the hub strip         host, register, clock, reset and scan pins
-South                          back-end and flush pins
-Notch inner edges              release pins, near the inner corner
-=============================  ===========================================
+Pins are placed by side. The table gives the pin centres of the routed layout
+of the flow of commit c682087, in um from the block's lower left corner. West
+and south pins are 84 nm long, except the four named below that are 192 nm,
+and the notch pins are 192 nm long and stop 96 nm short of the notch edge.
 
-Signals use M1 to M7, and M8 and M9 carry only power.
+============================================================  =====  =====  =====================================================
+Ports                                                         Side   Layer  Centres
+============================================================  =====  =====  =====================================================
+``clk``                                                       west   M4     y = 74.940
+``reg_clk``                                                   west   M4     y = 27.516
+``rst_n`` (192 nm)                                            west   M4     y = 3.036
+``reg_rst_n``                                                 west   M4     y = 32.508
+``host_req_valid``, ``host_req_ready``                        west   M4     y = 9.852, 9.756
+``host_req_data``                                             west   M4     y = 8.508 to 71.676
+``host_rsp_valid``                                            west   M4     y = 34.044
+``host_rsp_data``                                             west   M4     y = 36.636 to 73.212
+``csr_req``, ``csr_we``, ``csr_ack``                          west   M4     y = 32.412, 33.948, 32.124
+``csr_addr``                                                  west   M4     y = 30.684 to 37.020
+``csr_wdata``                                                 west   M4     y = 31.452 to 74.268
+``csr_rdata``                                                 west   M4     y = 13.596 to 32.892
+``scan_en``, ``test_mode``                                    west   M4     y = 45.276, 32.220
+``scan_in``                                                   west   M4     y = 2.172 to 71.580
+``scan_out``                                                  west   M4     y = 41.244 to 45.180
+``be_req_ready``, ``be_rsp_valid``, ``flush_valid`` (192 nm)  south  M5     x = 2.028, 2.412, 2.796
+``be_req_valid``                                              south  M5     x = 89.244
+``be_req_data``                                               south  M5     x = 4.092 to 233.340
+``be_rsp_data``                                               south  M5     x = 29.052 to 67.068
+``flush_ready``                                               south  M5     x = 87.420
+``flush_data``                                                south  M5     x = 30.684 to 128.220
+``release_slot[15:0]``                                        notch  M5     y = 163.808, x = 122.028 to 127.788 in steps of 0.384
+``release_valid``, ``release_ready``                          notch  M4     x = 119.808, y = 165.036, 165.420
+============================================================  =====  =====  =====================================================
+
+West pins are centred 0.042 um inside the west edge and south pins 0.042 um
+above the south edge, or 0.096 um for the 192 nm ones. ``rst_n`` and the
+three outputs that it gates without a register stand together at the
+southwest corner, because the reset reaches those outputs through gates alone.
+The release pins and those four are placed by hand. The pin placer spreads
+every other pin within its edge, so those places can move between layouts,
+and the LEF of each hand-off is the reference. Signals use M1 to M7, and M8
+and M9 carry only power.
+
+Typical-only memory views
+-------------------------
+
+The memory release gives the SRAMs one Liberty view, at the typical corner,
+and no layout. These rest on it:
+
+- Every timing path that starts or ends at a macro, at both corners. The
+  lookup path from the SRAM clock pin sets the clock, and the macro's 50 ps
+  input hold is checked on the same view. Both are timed on the typical view
+  with 10% derates, and so is the 50 to 100 ps lead of the SRAM clock branch.
+- The block's own timing models at the slow and fast corners, for every arc
+  that passes through a macro.
+- The macros' share of the workload power and, through it, the static drop.
+- DRC and LVS of the GDS, which holds each SRAM as an empty cell because the
+  kit has no layout of them, so nothing inside the macros was checked.
+
+When corner views of the memories arrive, timing, power and the drop must be
+run again.
+
+Building the views and sign-off
+-------------------------------
+
+A clean checkout rebuilds everything. ``make finish`` runs synthesis and the
+layout stages to the final DEF, netlist and GDS under ``build/flow/``, and
+``make handoff`` writes the views listed in Hand-off views below. ``make
+signoff`` runs ``make finish`` and then a whole sign-off run on that layout,
+followed by the project's own checks on the routed netlist. The whole run
+takes about two hours (full-3 took 130 minutes) and ends with a SIGNOFF
+verdict line, and its reports are in ``build/signoff/roseburg_swc/``.
+``make power-split`` and ``make cell-breakdown`` give the power split of a run
+and the origin of the placed cells.
 
 Hand-off views
 --------------
