@@ -15,12 +15,13 @@ LATE_SCRIPTS := $(STAGE_SCRIPTS) constraints/shift.sdc
 HANDOFF_DIR := $(abspath $(BUILD))/handoff
 PICTURES := runs/layout.png runs/layout_small.png
 
-.PHONY: platform synth floorplan floorplan-check place cts route eco finish handoff FORCE
+.PHONY: platform synth floorplan floorplan-check spares place cts route eco finish handoff FORCE
 
 platform: $(PLATFORM_DIR)/memories.txt
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/grid.odb
 floorplan-check: $(FLOW_DIR)/reports/floorplan_check.txt
+spares: $(FLOW_DIR)/spares.odb
 place: $(FLOW_DIR)/place.def
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.def
@@ -84,7 +85,13 @@ $(STAMPS)/scan_swap.sha: $(FLOW_DIR)/grid.odb flow/scan_swap.tcl $(STAGE_SCRIPTS
 $(FLOW_DIR)/scan_swap.odb: $(STAMPS)/scan_swap.sha
 	$(call layout_stage,scan_swap)
 
-$(STAMPS)/global_place.sha: $(FLOW_DIR)/scan_swap.odb flow/global_place.tcl $(STAGE_SCRIPTS) FORCE
+$(STAMPS)/spares.sha: $(FLOW_DIR)/scan_swap.odb flow/spares.tcl $(STAGE_SCRIPTS) FORCE
+	$(content_stamp)
+$(FLOW_DIR)/spares.odb: $(STAMPS)/spares.sha
+	$(call layout_stage,spares)
+	@grep -h "^spares:" $(FLOW_DIR)/logs/spares.log
+
+$(STAMPS)/global_place.sha: $(FLOW_DIR)/spares.odb flow/global_place.tcl $(STAGE_SCRIPTS) FORCE
 	$(content_stamp)
 $(FLOW_DIR)/global_place.odb: $(STAMPS)/global_place.sha
 	$(call layout_stage,global_place)

@@ -1,5 +1,5 @@
 # Global placement, then scan chains stitched by location
-set previous_stage scan_swap
+set previous_stage spares
 source [file dirname [info script]]/open.tcl
 
 set block [ord::get_db_block]
@@ -91,6 +91,12 @@ dict for {clock span} $plan {
         foreach flop $members {
             [$flop findITerm SI] connect $net
             set net [[$flop findITerm QN] getNet]
+
+            # A spare flop's output drives the chain alone
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "[$flop getName]_QN"]
+                [$flop findITerm QN] connect $net
+            }
         }
 
         # The port was tied low through a buffer: that buffer now takes the chain's end, so

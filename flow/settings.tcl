@@ -74,6 +74,17 @@ set mesh_width 2.0
 set mesh_pitch 10.0
 set mesh_offset [expr {$mesh_pitch - $core_margin}]
 
+# Spare cells for metal-only changes. A cluster of this mix stands on a grid of about 40 um
+# in the hub strip and three to a bank tile, so that every cell has spares within about
+# 30 um. The library has no two-input multiplexer, so an AO22 with a spare inverter serves.
+set spare_mix {INVx* 4 BUFx* 3 NAND2x* 3 NOR2x* 3 AOI21x* 2 OAI21x* 2 AO22x* 2 SDFHx* 3}
+set spare_cluster_width 6.0
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 12
+set hub_spare_columns 6
+set hub_spare_rows 2
+set spare_reach 30.0
+
 # Placement
 set place_density 0.62
 set scan_chains 16

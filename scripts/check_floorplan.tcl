@@ -294,6 +294,134 @@ dict for {clock counts} $lengths {
     }
 }
 
+# Spare cells: the mix in the hub strip and in every bank tile, inputs tied low, and every
+# cell of the block within reach of one
+set tile_boxes [dict create]
+foreach inst $macros {
+    if {![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> bank]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / $dbu - $macro_gap}]
+    set x1 [expr {[$box xMax] / $dbu + $macro_gap}]
+    if {[$inst getMaster] ne "NULL" && [[$inst getMaster] getName] eq $tag_master} {
+        set y0 [expr {[$box yMin] / $dbu - $macro_lift}]
+        set y1 [expr {$y0 + $tile_height}]
+        if {[dict exists $tile_boxes $bank]} {
+            lassign [dict get $tile_boxes $bank] ox0 oy0 ox1 oy1
+            set x0 [expr {min($x0, $ox0)}]
+            set x1 [expr {max($x1, $ox1)}]
+        }
+        dict set tile_boxes $bank [list $x0 $y0 $x1 $y1]
+    }
+}
+# The top row of tiles also holds the rows of the top margin
+dict for {bank tile} $tile_boxes {
+    lassign $tile x0 y0 x1 y1
+    set covered 0
+    dict for {other box} $tile_boxes {
+        lassign $box ox0 oy0 ox1 oy1
+        if {$ox0 < $x1 && $ox1 > $x0 && $oy0 >= $y1 - 1e-3} { set covered 1 }
+    }
+    if {!$covered && $x1 <= $arm_width + 1e-3} {
+        dict set tile_boxes $bank [list $x0 $y0 $x1 $die_height]
+    }
+}
+set kinds [dict create]
+foreach {pattern count} $spare_mix {
+    dict set kinds [string map {* {}} $pattern] $count
+}
+set regions [dict create]
+set spare_points {}
+set spare_count 0
+set logic_points [dict create]
+set logic_count 0
+set untied 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP CORE_SPACER}} continue
+    if {[string match FILL* $master]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {![string match spare* [$inst getName]]} {
+        dict set logic_points [expr {int($x / 5)}],[expr {int($y / 5)}] [list $x $y]
+        incr logic_count
+        continue
+    }
+    incr spare_count
+    lappend spare_points [list $x $y]
+    set region ""
+    if {$y < $hub_height} {
+        set region hub
+    }
+    dict for {bank tile} $tile_boxes {
+        lassign $tile tx0 ty0 tx1 ty1
+        if {$x >= $tx0 && $x < $tx1 && $y >= $ty0 && $y < $ty1} { set region "bank $bank" }
+    }
+    if {$region eq ""} {
+        fail "spare [$inst getName] at ($x, $y) lies in no region"
+        continue
+    }
+    dict for {kind count} $kinds {
+        if {[string match $kind* $master]} { dict incr regions "$region $kind" }
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+        if {[string match SDFH* $master] && [$mterm getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+            }
+        }
+        if {!$tied} {
+            fail "spare [$inst getName] pin [$mterm getName] is not tied low"
+            incr untied
+        }
+    }
+}
+set short 0
+foreach region [concat hub [lmap bank [lsort -integer [dict keys $tile_boxes]] { set bank "bank $bank" }]] {
+    set counts {}
+    dict for {kind count} $kinds {
+        set found [expr {[dict exists $regions "$region $kind"] ? [dict get $regions "$region $kind"] : 0}]
+        lappend counts "$found $kind"
+        if {$found < $count} {
+            fail "$region holds $found spare $kind, less than one cluster's $count"
+            incr short
+        }
+    }
+    puts "check_floorplan: spares in $region: [join $counts {, }]"
+}
+set share [expr {$logic_count ? 100.0 * $spare_count / $logic_count : 0}]
+if {$share < 0.8 || $share > 1.5} {
+    fail [format "%d spare cells are %.2f%% of %d cells, outside 0.8 to 1.5%%" $spare_count $share $logic_count]
+} elseif {$short == 0 && $untied == 0} {
+    pass [format "%d spare cells, %.2f%% of %d cells, in the hub strip and every tile, inputs tied low" \
+        $spare_count $share $logic_count]
+}
+
+# Reach, over the cells gathered in 5 um squares
+set farthest 0.0
+set beyond 0
+dict for {square point} $logic_points {
+    lassign $point x y
+    set nearest 1e9
+    foreach spare $spare_points {
+        lassign $spare sx sy
+        set nearest [expr {min($nearest, hypot($x - $sx, $y - $sy))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+    if {$nearest > $spare_reach} { incr beyond }
+}
+if {$beyond > 0} {
+    fail [format "%d squares of cells lie over %.0f um from a spare cell, the farthest %.1f um" $beyond $spare_reach $farthest]
+} else {
+    pass [format "every cell within %.1f um of a spare cell" $farthest]
+}
+
 if {$failures} {
     puts "check_floorplan: $failures failures"
     exit 1
