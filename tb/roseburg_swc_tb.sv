@@ -1013,7 +1013,30 @@ module roseburg_swc_tb;
             be_request(OP_READ_CHECK, pages[(i + 1) % 4], 8'hff);
         end
         wait_idle();
+
+        // New sets back to back on every bank, from the host and then from both
+        // ports. The write-back buffer then holds several dirty images at once,
+        // and an image lost or written to the wrong set shows in the read-back.
+        for (int b = 0; b < 8; b++) begin
+            for (int i = 0; i < 16; i++) host_write(page_at(b, burst_set(i), 21'h90), 8'h01 << (i % 8), 1);
+            wait_idle();
+            for (int i = 0; i < 8; i++) begin
+                host_write(page_at(b, burst_set(i), 21'h91), 8'h80 >> i, 1);
+                be_request(OP_READ_CHECK, page_at(b, burst_set(i + 8), 21'h90), 8'hff, 0, ST_HIT);
+            end
+            wait_idle();
+            for (int i = 0; i < 16; i++) begin
+                host_check(page_at(b, burst_set(i), 21'h90), 8'hff, 0, ST_HIT);
+                be_request(OP_READ_CHECK, page_at(b, burst_set(i), 21'h91), 8'hff, 0, i < 8 ? ST_HIT : ST_MISS);
+            end
+            wait_idle();
+        end
     endtask
+
+    // sixteen sets of one bank whose numbers differ in several bits
+    function automatic bit [7:0] burst_set(int i);
+        return 8'(16 + 7 * i);
+    endfunction
 
     // replacement, ownership, handoff, hot sets and quotas
 
@@ -1387,11 +1410,17 @@ module roseburg_swc_tb;
             wait_idle();
             csr_write(REG_QUOTA + s, 8192);
             csr_check(REG_QUOTA + s, 8192);
+
+            // INVALIDATE keeps every dirty sector, so the way and its owner's count stay
+            be_request(OP_INVALIDATE, a, 8'hff, 0, ST_HIT, 8'h07);
+            wait_idle();
+            expect_occupancy(s);
         end
 
-        // eight queued victims, then merges and reclaims on alternate entries
-        // spares with slot bit 5 set, so that a queued victim's slot shows it
-        for (int k = 0; k < 8; k++)
+        // Sixteen queued victims, one in every queue entry of normal use, then
+        // merges and reclaims on alternate entries. The spares have slot bit 5
+        // set, so that a queued victim's slot shows it.
+        for (int k = 0; k < 16; k++)
             for (int t = 0; t < 4; t++) begin
                 foreach (free_slots[i])
                     if (free_slots[i][5]) begin
@@ -1404,12 +1433,12 @@ module roseburg_swc_tb;
             end
         wait_idle();
         place_blocker();
-        for (int k = 0; k < 8; k++) host_write(page_at(k % 4, 8'd100 + k / 4, 21'h404), 8'h01, 12, 2, ST_ALLOC);
+        for (int k = 0; k < 16; k++) host_write(page_at(k % 4, 8'd100 + k / 4, 21'h404), 8'h01, 12, 2, ST_ALLOC);
         wait_idle();
         foreach (model.flush_queue[i])
             if (model.flush_queue[i].hand_over && model.flush_queue[i].offered_edge < 0)
                 held_pages.push_back(model.flush_queue[i].lpn);
-        if (held_pages.size() != 8) fail($sformatf("%0d victims queued, the case needs 8", held_pages.size()));
+        if (held_pages.size() != 16) fail($sformatf("%0d victims queued, the case needs 16", held_pages.size()));
         foreach (held_pages[i]) be_request(OP_READ_CHECK, held_pages[i], 8'hff, 0, ST_QUEUED, 8'h01);
         wait_idle();
         for (int i = 1; i < held_pages.size(); i += 2) host_write(held_pages[i], 8'h10, 11, 2, ST_QUEUED);
