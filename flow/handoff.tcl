@@ -25,6 +25,6 @@ foreach mode {func shift} {
     close $file
 }
 
-# Every layer in use is blocked over the bounding box here; the outline script cuts the
-# blockages back to the L.
+# Every layer in use is blocked over the bounding box here, and scripts/handoff_lef.py
+# cuts the blockages back to the L.
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_WORK)/roseburg_swc.box.lef

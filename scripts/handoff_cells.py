@@ -34,8 +34,8 @@ def main(target, sources):
                 continue
             # Sequential primitives change their outputs in the same step as the clock,
             # so a register clocked a few buffers further down the tree would take the new
-            # value. A clock-to-output delay on the flops keeps zero-delay simulation
-            # free of that race; the clock gates stay without one.
+            # value. A clock-to-output delay on the flops keeps zero-delay simulation free
+            # of that race. The clock gates keep none, as their output is a clock.
             if "altos_dff" in text:
                 text = FLOP_OUTPUT.sub(rf"\1 #{CLOCK_TO_OUTPUT_NS} (", text)
             stem = name[: -len("_R")]

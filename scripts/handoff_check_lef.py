@@ -5,7 +5,7 @@ import sys
 
 from handoff_lef import die_polygon
 
-# Pins are placed by interface; a port matches the first prefix that it starts with
+# Pins are placed by interface, and a port takes the first prefix that it starts with
 SIDES = [
     ("release_", {"notch-west", "notch-south"}),
     ("be_", {"south"}),
