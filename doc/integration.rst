@@ -354,19 +354,101 @@ and the origin of the placed cells.
 Hand-off views
 --------------
 
-``make handoff`` builds these views under build/. None of them is kept in
-the repository.
+``make handoff`` builds the views below in ``build/handoff/`` and builds the
+final stage of the layout first if it is missing. None of them is kept in the
+repository. The timing views come at the slow corner (SS, 0.63 V, 100 C) and
+at the fast corner (FF).
 
-==========  =======================================================
-View        Contents
-==========  =======================================================
-GDS         the routed block
-LEF         abstract with the L outline, pins and blockages
-Liberty     timing model of the block at the sign-off corners
-Netlist     routed gate-level Verilog
-SPEF        parasitics extracted from the routed block
-SDC         constraints for the ``func`` and ``shift`` modes
-==========  =======================================================
+==========================  ==========================================  ========  ======  ==============================================
+File                        Contents                                    Stage     Corner  Made by
+==========================  ==========================================  ========  ======  ==============================================
+``roseburg_swc.def``        routed layout                               final             copy of ``build/flow/final.def``
+``roseburg_swc.odb``        the same layout as an OpenROAD database     final             ``flow/handoff_extract.tcl``, from the DEF
+``roseburg_swc.gds``        GDS, top cell ``roseburg_swc``              final             copy of ``build/flow/final.gds``, memories
+                                                                                          defined by ``scripts/handoff_gds.py``
+``roseburg_swc.lef``        abstract: outline, pins, blockages          final             ``flow/handoff.tcl``, blockages cut to the L
+                                                                                          by ``scripts/handoff_lef.py``
+``roseburg_swc_SS.lib``     timing model                                final     SS      ``flow/handoff_model.tcl``
+``roseburg_swc_FF.lib``     timing model                                final     FF      ``flow/handoff_model.tcl``
+``roseburg_swc.v``          netlist without fillers and taps            final             copy of ``build/flow/final.v``
+``roseburg_swc_SS.spef``    parasitics                                  final     SS      ``flow/handoff_extract.tcl``
+``roseburg_swc_FF.spef``    parasitics, the same extraction             final     FF      ``flow/handoff_extract.tcl``
+``roseburg_swc_func.sdc``   constraints of the ``func`` mode            final     both    ``flow/handoff.tcl``
+``roseburg_swc_shift.sdc``  constraints of the ``shift`` mode           final     both    ``flow/handoff.tcl``
+``setup_platform.sh``       platform set-up without the withdrawn       platform          copy of ``flow/setup_platform.sh``
+                            memory
+``memories.txt``            memories that the set-up keeps              platform          copy of the platform copy's list
+``latency.txt``             workload figures                            RTL and           ``scripts/handoff_latency.py``
+                                                                        final
+==========================  ==========================================  ========  ======  ==============================================
+
+Each timing model is written in a session of its own that loads only its
+corner's cells, from the functional constraints without the driving cells,
+which would otherwise be counted into every arc.
+
+A single view is rebuilt by naming its file, for example ``make
+build/handoff/roseburg_swc_FF.lib``, and make redoes a view when the final
+layout or the view's script changes. The LEF is only written once
+``scripts/handoff_check_lef.py`` has found every pin on the side and layer
+that it has in the layout and no blockage in the notch (x > 120 um and
+y > 164 um). The GDS is only written once ``scripts/handoff_check_gds.py``
+has found ``roseburg_swc`` as its one top cell, and the netlist and GDS pass
+``scripts/check_withdrawn.py``.
+
+The parasitics come from the kit's extraction rules and the via resistances
+of its ``setRC.tcl``, as sign-off extracts them. ASAP7 has one set of rules,
+so both SPEF files hold the same extraction.
 
 The netlist and GDS use only ``fakeram_256x128`` and ``fakeram7_256x32``
 from the memory release. The withdrawn ``fakeram7_256x256`` is in neither.
+
+Memories in the views
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit has no layout of the SRAMs. The DEF, the database and the abstract
+place ``fakeram_256x128`` (16 instances) and ``fakeram7_256x32`` (8) as
+macros of the memory release's LEF, and the GDS holds each of the two as an
+empty cell of that name, so the GDS has no undefined cells. The chip's GDS
+merge must replace the two empty cells with the release's layouts, by name,
+and DRC and LVS of the block are only complete after that merge. The timing
+models and the SPEF cover the paths through the memories on their typical
+view (Typical-only memory views).
+
+Timing with the models
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of the SDC count from the clock arrival at one register
+inside the block, named by ``-reference_pin`` and chosen near the mean
+arrival of its clock at both corners. The timing models hide that register.
+A top that keeps the budgets must therefore add the arrival at the reference
+pin to each input delay and subtract it from each output delay, the late
+arrival for ``-max`` and the early one for ``-min``. For the layout of
+sign-off run full-3 these arrivals were as follows, in ps (run record
+Hand-off views and their read-back):
+
+===========  =========  ========  =========  ========
+Clock        SS, early  SS, late  FF, early  FF, late
+===========  =========  ========  =========  ========
+``clk``      311.5      365.9     195.6      227.3
+``reg_clk``  133.8      156.1     85.4       98.7
+===========  =========  ========  =========  ========
+
+The models are timed with the SDC's 5% derates on cell and net delays. Their
+setup and hold arcs already hold the block's own derates, and their
+clock-to-output arcs hold none, so the SDC's derates bring both to the flat
+figures (within 2 ps on full-3). Every output is launched by a flop, so the
+memories' 10% derate never falls on a clock-to-output arc.
+
+``make handoff-readback SIGNOFF_RUN=build/signoff/NAME`` reads the views back
+in fresh OpenSTA and OpenROAD sessions, as chip integration would, and
+compares the worst port-to-register and register-to-port slack at both
+corners with the flat figures of that sign-off run, which must be of the same
+layout. It fails on a difference over 5 ps, on a SPEF that differs from
+sign-off's and on a database that does not hold the DEF's cells, pins and
+nets, and writes its table to ``build/handoff/readback/compare.txt``.
+
+``latency.txt`` holds the FIGURE lines of ``+test=workload`` on the RTL
+bench and on the final netlist, with the commit and the layout that they
+came from. The netlist runs in Verilator with the kit's cell models, given a
+10 ps clock-to-output delay on the flops, and the SRAM models of ``model/``.
+Both runs must pass and give the same figures.
