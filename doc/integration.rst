@@ -203,25 +203,35 @@ Scan
 The block has 16 scan chains. Chains 0 to 14 are clocked by ``clk`` and
 chain 15 by ``reg_clk``, and ``scan_in[i]`` and ``scan_out[i]`` belong to
 chain ``i``. Every flop is on a chain except the six reset synchronizer flops.
-In the layout of the flow of commit c682087 the chains hold:
+In the layout of the flow of commit 5d6794e the chains hold:
 
-=======  ===========  ===========  ==============================
-Chain    Clock        Flops        Ports
-=======  ===========  ===========  ==============================
-0        ``clk``      1,391        ``scan_in[0]``, ``scan_out[0]``
-1 to 14  ``clk``      1,392 each   ``scan_in[i]``, ``scan_out[i]``
-15       ``reg_clk``  61           ``scan_in[15]``, ``scan_out[15]``
-=======  ===========  ===========  ==============================
+=======  ===========  ==============  ==================================
+Chain    Clock        Flops           Ports
+=======  ===========  ==============  ==================================
+0 to 14  ``clk``      1,399 or 1,400  ``scan_in[i]``, ``scan_out[i]``
+15       ``reg_clk``  61              ``scan_in[15]``, ``scan_out[15]``
+=======  ===========  ==============  ==================================
 
 The chains are stitched by location after global placement, so their order
 follows the layout and changes with it. No chain ends on the first flop of a
 synchronizer. Shift runs at 100 MHz on both clocks with ``scan_en`` and
 ``test_mode`` at 1. ``test_mode`` bypasses the reset synchronizers, so the
 tester controls both resets directly. ``scan_en`` reaches the 20,940 scan
-flops and the 168 clock gates, which take their test enable from it, through
-a buffer tree of 1,215 cells. In functional mode ``scan_en`` and
+flops of the design, the 108 spare scan flops and the 168 clock gates, which
+take their test enable from it, through a buffer tree of 1,208 cells. In functional mode ``scan_en`` and
 ``test_mode`` must be held at 0. ``make check-scan`` shifts a pattern through
 all 16 chains of the routed netlist.
+
+Spare cells
+-----------
+
+The layout holds 936 spare cells for metal-only changes, in 36 clusters over
+the hub strip and every bank tile, each cluster with inverters, buffers,
+NAND2, NOR2, AOI21, OAI21, AO22, scan flops and its tie cells. Every cell of
+the block lies within 27 um of a spare. Their instance names start with
+``spare``, their inputs are tied low and their outputs are open. The spare
+flops are clocked by ``clk`` and sit on the scan chains with their D input
+tied low, so they hold 0 in functional mode.
 
 Power
 -----

@@ -351,7 +351,9 @@ and picks its tree net on placement estimates. It can't see the routed wires,
 and hold repair and routing then move a bank's registers more than its
 branch. The banks fed from the tree's second level came out 25 to 35 ps
 further ahead after routing than at the tree, and in the layout of commit
-c682087 banks 4, 6 and 7 led by 125.6, 115.1 and 120.1 ps.
+c682087 banks 4, 6 and 7 led by 125.6, 115.1 and 120.1 ps. In the layout
+with spare cells (commit 5d6794e) banks 0, 1, 4, 5, 6 and 7 led by 97.8 to
+136.9 ps after routing, and by 66.9 to 98.3 ps once trimmed.
 
 The trim in the ECO stage is therefore part of the design and not a repair.
 That stage times the routed wires, measures each bank's lead and gives a
@@ -448,6 +450,22 @@ check_placement clean and routed the macro nets globally without overflow
 (``runs/outline_freeze.rst``). From here on the outline does not grow, and an
 RTL change needs a reason from a report, a review or a failing test.
 
+Spare cells
+^^^^^^^^^^^
+
+A fix after tape-out should change only metal, so the layout carries 936
+spare cells in 36 clusters, placed and fixed before global placement. The
+hub strip has a grid of 6 by 2 clusters, about 40 by 35 um apart, and each
+tile has two in its channel and one in the band of rows above its tag
+macros. Each cluster holds 4 inverters, 3 buffers, 3 NAND2, 3 NOR2, 2 AOI21,
+2 OAI21, 2 AO22 and 3 scan flops, each of the size and threshold that the
+netlist uses most, and 4 tie cells. The library has no two-input
+multiplexer, so an AO22 and an inverter serve as one. Every cell of the
+block then lies within 27 um of a spare. Inputs are tied low and outputs
+are open. The spare flops keep their clock and scan enable and sit on the
+scan chains, so a flop taken into use later is already clocked and tested.
+All spare instances are named ``spare*``.
+
 Power
 -----
 
@@ -465,7 +483,7 @@ every instance by its Liberty view. The macros' views carry power of their own
 configuration adds the memory release's figure to each macro instance on top
 (``[power.macro_mw]`` in the locked limits). Each macro is therefore counted
 twice, once by its view and once by the release. The split below is that of
-the whole sign-off run full-3 on the layout of the flow of commit c682087,
+the whole sign-off run full-4 on the layout of the flow of commit 5d6794e,
 as ``make power-split`` reads it from the run's power and drop reports (a
 later run is read with ``POWER_RUN=build/signoff/NAME``):
 
@@ -474,35 +492,35 @@ Part                                                Power (mW)
 ==================================================  ============
 Macros, Liberty views (16 x 3.15, 8 x 3.13)         75.53
 Macros, release figures (16 x 3.5, 8 x 1.2)         65.60
-Standard cells, internal                            14.27
-Standard cells, switching                           7.22
-Standard cells, leakage                             0.17
-Total                                               162.79
-Clock tree, part of the standard cells above        7.07
+Standard cells, internal                            14.41
+Standard cells, switching                           7.20
+Standard cells, leakage                             0.11
+Total                                               162.84
+Clock tree, part of the standard cells above        7.11
 ==================================================  ============
 
-The macros' Liberty row is almost all internal power (71.87 mW), with 3.09 mW
-of leakage and 0.56 mW of switching on the nets that the macros drive. The
-clock tree row covers the 946 tree buffers, the 8 SRAM branch buffers and the
-168 clock gates.
+In run full-3, on the layout without spare cells, the macros' Liberty row was
+almost all internal power (71.87 mW), with 3.09 mW of leakage and 0.56 mW of
+switching on the nets that the macros drive. The clock tree row covers the
+tree buffers, the SRAM branch buffers and the clock gates.
 
 The static drop limit is 2.5% per rail, 0.025 x 0.7 V = 17.5 mV on VDD and the
 same on VSS. The block is one level, so the limit is not shared out inside it.
-The drop of full-3 was solved with the total of 162.79 mW, each macro with its
+The drop of full-4 was solved with the total of 162.84 mW, each macro with its
 Liberty power and the release figure added, so the double count is in the
 drop too. It read 1.44% (10.1 mV) on VDD and 1.55% (10.9 mV) on VSS.
 
 With the macros at the release figures alone the block would draw 65.60 +
-21.66 = 87.26 mW, and we have not solved the drop for that. The grid is a
+21.71 = 87.31 mW, and we have not solved the drop for that. The grid is a
 linear network fed at ideal points, so the drop at a node is a sum of one
 term for each current. Leaving out the macros' Liberty power scales a
 macro's term by 65.60 / 141.13 = 0.465 and leaves a standard cell's as it is.
 We estimate the drop by scaling it with the share of the whole current that
-is left, 87.26 / 162.79 = 0.536, which gives about 0.77% (5.4 mV) on VDD and
+is left, 87.31 / 162.84 = 0.536, which gives about 0.77% (5.4 mV) on VDD and
 0.83% (5.8 mV) on VSS. This is an estimate. The true figure lies between
-0.465 and 1 times the drop of full-3. The limit is judged on the larger of
+0.465 and 1 times the drop of full-4. The limit is judged on the larger of
 the two figures, which is the sign-off one with the double count, so the
-drop of full-3 is the figure of record.
+drop of full-4 is the figure of record.
 
 The grid is sized for the sign-off total, about 230 mA at 0.7 V, most of it
 drawn through the macros' M4 supply pins. It has these layers:

@@ -23,3 +23,5 @@ final,9.2,0.0,5.6,0,0,40683,95204,ir_grid,2026-12-20
 final,11.5,0.0,11.2,0,0,41071,100574,sram_branch_trim,2026-12-20
 signoff,16.3,0.0,10.9,0,0,41071,100550,signoff_full-2,2026-12-20
 signoff,16.3,0.0,10.9,0,0,41071,100550,signoff_full-3,2026-12-20
+final,9.9,0.0,12.6,0,0,40979,98649,spare_cells,2026-12-20
+signoff,2.4,0.0,12.0,0,0,40979,98625,signoff_full-4,2026-12-20

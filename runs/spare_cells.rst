@@ -53,8 +53,10 @@ spare cells                                 0             936
 placed cells (placement)                    85,732        86,549
 utilization over the L at placement         63.9%         64.2%
 worst setup at placement, SS, ideal clocks  +17.7 ps      +11.2 ps
-worst setup after the ECO stage, SS         +16.6 ps      +9.9 ps
-worst hold after the ECO stage, FF          +11.2 ps      +12.6 ps
+worst setup at the final stage, SS          +11.5 ps      +9.9 ps
+worst hold at the final stage, FF           +11.2 ps      +12.6 ps
+worst setup by sign-off, SS                 +16.3 ps      +2.4 ps
+worst hold by sign-off, FF                  +10.9 ps      +12.0 ps
 SLVT share of the final cells               9.6%          4.9%
 scan chains on clk                          1,391-1,392   1,399-1,400
 SRAM clock leads after the trim             59.0-95.2 ps  66.9-98.3 ps
@@ -73,6 +75,7 @@ buffers in, is 0.95%. The scan shift simulation passes through all 16 chains
 of the routed netlist, the spare flops among them, and equivalence with the
 RTL still holds with ``scan_en`` low (the spare flops feed only scan inputs).
 
-Setup at the ECO stage lost about 7 ps against the layout without spares. We
-have not traced that loss to a cause. The sign-off figures of this layout are in
+By sign-off's extraction, setup lost 13.9 ps against the layout without
+spares (runs full-3 and full-4), where the flow's own timer shows 1.6 ps. It
+is still met. We have not traced either loss to a cause. The sign-off figures of this layout are in
 ``runs/signoff_full-4.rst``.

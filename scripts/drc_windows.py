@@ -154,7 +154,7 @@ def main():
                                                   if any(crosses_edge((c, r), box) for box in banks[bank])]
         for name, windows in regions.items():
             missing = [w for w in windows if w not in covered]
-            text = ", ".join(f"({c},{r})" for c, r in missing[:12]) + (" ..." if len(missing) > 12 else "")
+            text = ", ".join(f"({c},{r})" for c, r in missing)
             handle.write(f"# {name}: {len(windows) - len(missing)} of {len(windows)} covered"
                          + (f", not: {text}" if missing else "") + "\n")
         handle.write("# map, north up: # covered, . not covered, blank in the notch\n")

@@ -7,19 +7,20 @@ in eight banks of 256 sets by four ways, replaces by stream ownership with
 handoff and hot-set counters, sends dirty victims to the back end on a flush
 port and freed buffer slots to the buffer manager on a release port. It is
 one flat level, `roseburg_swc`, implemented in ASAP7 at 1.11 GHz (900 ps) with
-24 SRAM macros and about 100,600 placed cells in an L-shaped outline.
+24 SRAM macros and about 98,600 placed cells in an L-shaped outline.
 
 ![layout](runs/layout_small.png)
 
 ## Status
 
 The RTL is frozen and the outline is set from it (62,160 um2 L, bounding box
-240 x 354 um, 84,960 um2). The design is **signed off**: the whole sign-off
-run `full-3` printed SIGNOFF PASS (29 checks passed, 5 not applicable) on the
-routed layout of the flow of commit c682087, and the project's own scripts
-passed on the same layout. A clean checkout rebuilds that layout exactly (the
-continuous-integration script's final DEF is identical to the signed-off one).
-`signoff/pending` is empty.
+240 x 354 um, 84,960 um2, now also a goal of the locked limits). The layout
+carries 936 spare cells for metal-only changes. On the routed layout of the
+flow of commit 5d6794e, the whole sign-off run `full-4` with `--record`
+printed SIGNOFF PASS (28 checks passed; record, which `--record` writes
+rather than compares, and five others not applicable), and the project's
+own scripts passed on the same layout. The confirming whole run without `--record` on that layout is not
+made yet. `signoff/pending` is empty.
 
 Closed:
 
@@ -27,53 +28,84 @@ Closed:
   with its test or run), protocol models
 - RTL of every unit at full size (8 banks, 24 macros); bench of twelve runs
   with its reference model, passing in both simulators; the mutant draw
-  catches 26 of 30 over all modules and 16 of 20 in control logic
-- constraints for both modes; flow from synthesis to GDS and hand-off views;
-  routed timing met in both modes at both corners by sign-off (`full-3`)
+  catches 28 of 30 over all modules and 19 of 20 in control logic
+  (`mutants-2`), and the three survivors are listed in `tb/README.rst` with
+  the reason no port sequence tells them from the design
+- constraints for both modes; flow from synthesis to GDS; routed timing met
+  in both modes at both corners by sign-off (`full-4`)
+- spare cells: 36 clusters of inverters, buffers, NAND2, NOR2, AOI21, OAI21,
+  AO22 and scan flops with their tie cells, in the hub strip and every bank
+  tile, every cell within 27 um of one (`runs/spare_cells.rst`)
 - static drop: 1.44% on VDD and 1.55% on VSS against 2.5%, from the bump
-  sites (`full-2`, grid in `runs/ir_grid.rst`); DRC with no marker outside
-  the rules that stock blocks break (`full-3`, 173 of 864 windows)
+  sites (`full-4`); the power split and the macros' double count are in the
+  specification's Power section
+- DRC with no marker outside the rules that stock blocks break, on every
+  window drawn by the default seed and seeds 2 to 6 (`runs/drc_windows.rst`)
+- hand-off views (`make handoff`) and their read-back in fresh timing
+  sessions, within 2 ps of sign-off at both corners on the layout of commit
+  c682087 (`runs/handoff_readback.rst`)
+- continuous integration runs the function checks beside the layout flow;
+  on a clean checkout of commit 21720fb with an empty HOME it passed in 26
+  minutes, and its final DEF equals the one signed off
 - own checks (scan shift, four-state reset, SLVT share, SRAM clock lead,
-  floorplan and scan targets, withdrawn macro, feed points against the bump
-  plan, layout gate), each shown failing on a bad input; equivalence of the
-  final netlist with the RTL
+  floorplan, spare cells and scan targets, withdrawn macro, feed points
+  against the bump plan, layout gate, cell breakdown), each shown failing on
+  a bad input; equivalence of the final netlist with the RTL
 
 Open:
 
-- eight mutants survive the bench in run `full-3` (four of 30 over all
-  modules, four of 20 in control logic); the draw passes its bars, but each
-  survivor still wants a test that kills it
-- continuous integration takes about 54 minutes, against the 30 aimed at
+- the confirming whole run on the layout with spare cells, and release 1.0
+- DRC was run on 355 of the die's 864 windows over six draws (317 of the
+  376 windows that hold standard cells); the draws rarely pick windows over
+  the macros, so three quarters of the die was not reached
+- the hand-off views and their read-back are not yet rebuilt on the layout
+  with spare cells
+- three mutants that no port sequence kills stay as misses of the bench
+- setup is met by only +2.4 ps at SS, 13.9 ps less than on the layout
+  without spare cells; the cause of that loss is not traced
 - the SRAMs' timing and power views are typical only, so every figure on a
-  path through a macro, and the macros' 141 mW, are estimates
+  path through a macro, and the macros' power, are estimates; sign-off adds
+  the release's per-macro figure on top of each macro's Liberty power, so
+  the power and drop figures count the macros twice (the drop with the
+  release's figures alone is estimated at about 0.8%)
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps | worst setup slack +16.3 ps (func SS) | sign-off `full-2` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | worst +10.9 ps (func FF), +25.8 ps at SS | sign-off `full-2` |
+| core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps | worst setup slack +2.4 ps (func SS) | sign-off `full-4` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | worst +12.0 ps (func FF), +26.9 ps at SS | sign-off `full-4` |
 | lookup latency, uncontended | <= 6 cycles | 5 | bench `+test=workload` |
 | same-set operations | >= 1.0 per cycle | 1.000 | bench `+test=workload` |
 | dual issue on different banks | >= 2.0 per cycle | 2.000 | bench `+test=workload` |
 | alternating banks, queue-bound mix | reported | 2.000, 1.030 | bench `+test=workload` |
-| SLVT share | <= 25% of cells | 9.6% of 100,550 | `make check-slvt` |
-| static IR drop per rail | <= 2.5% | 1.44% VDD, 1.55% VSS | sign-off `full-2` |
-| power on the workload | about 105 mW (plan) | 162.8 mW, 141 mW of it in the macros | sign-off `full-2` |
+| SLVT share | <= 25% of cells | 4.9% of 98,625 | `make check-slvt` |
+| static IR drop per rail | <= 2.5% | 1.44% VDD, 1.55% VSS | sign-off `full-4` |
+| power on the workload | about 105 mW (plan) | 162.8 mW, 141.1 mW of it in the macros, counted twice (75.5 mW Liberty, 65.6 mW configured) | sign-off `full-4` |
+| die area (goal) | <= 84,960 um2 | 84,960 um2 | sign-off `full-4` |
 | starting utilization over the L | 62% | 62.0% (38,545 of 62,160 um2) | `outline_freeze` |
-| cells | about 82,000 | 78,125 synthesized, 100,550 placed | sign-off `full-2` |
+| utilization over the L, placed | <= 72% | 64.2% (39,903 um2, spares in) | `make check-floorplan` |
+| cells | about 82,000 | 78,437 synthesized, 98,625 placed | `make cell-breakdown` |
 | SRAM macros | 24 | 24 | floorplan-only run |
 | withdrawn 256x256 macro | none | none in netlist or GDS | `make check-withdrawn` |
-| scan | 16 chains | 15 of 1,391 to 1,392 flops on clk, 1 of 61 on reg_clk | `make check-scan` |
-| SRAM clock lead over bank registers | 50 to 100 ps | 59.0 to 95.2 ps | `make check-clock-arrival` |
+| scan | 16 chains | 15 of 1,399 to 1,400 flops on clk, 1 of 61 on reg_clk | `make check-scan` |
+| SRAM clock lead over bank registers | 50 to 100 ps | 66.9 to 98.3 ps | `make check-clock-arrival` |
+| spare cells | about 1% | 936, 0.95% of the placed cells | `make check-floorplan` |
+
+The 98,625 placed cells hold 75,914 of the synthesized ones (2,523 were
+removed by repair, and 20,940 flops became scan flops) and 22,711 that the
+flow added: 19,188 repair buffers and rebuilt gates (10,923 of them for
+hold), 1,238 scan enable and scan output buffers, 972 clock tree cells, 365
+port buffers, 12 tie cells and the 936 spare cells. Taps, end caps and
+fillers are not counted (`make cell-breakdown`).
 
 The RTL of every figure is that of commit b84ce34, which has not changed
-since. Sign-off `full-2` and `full-3` and the own checks ran on the layout of
-the flow as committed in c682087, built at 8 threads (`full-3` gave the same
-figures within the record's 2%), and
-`outline_freeze` on the flow of commit 2649908. The records are in `runs/`,
-with the first whole run (`full-1`, on the outline from before the freeze) in
-`runs/signoff_full-1.rst`.
+since, and the bench that of commit 12f40d2. Sign-off `full-4` and the own
+checks ran on the layout of the flow of commit 5d6794e, built at 8 threads;
+later commits change no layout stage. `outline_freeze` ran on the flow of
+commit 2649908. The records are in `runs/`, with the earlier whole runs on
+the layout without spare cells in `runs/signoff_full-1.rst` to
+`runs/signoff_full-3.rst`.
 
 ## Layout of the repository
 
@@ -113,8 +145,10 @@ checks that need no layout. Other targets:
 | Target | Result |
 |---|---|
 | `make synth`, `place`, `cts`, `route`, `eco`, `finish` | the flow up to that stage, under `build/flow/` |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/` |
-| `make check-floorplan` | the floorplan and scan check of the placed design |
+| `make handoff` | the hand-off views under `build/handoff/`: routed database and DEF, GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF at SS and FF, SDC of `func` and `shift`, the platform set-up script with its list of memories, and the workload figures on the RTL and the final netlist |
+| `make handoff-readback` | the views read back in fresh timing sessions and compared with a sign-off run |
+| `make cell-breakdown`, `make power-split` | the origin of the placed cells; the power split of a sign-off run |
+| `make check-floorplan` | the floorplan, spare cell and scan check of the placed design |
 | `make own-checks` | scan shift, four-state reset, SLVT share and clock arrival on the layout |
 | `make check-bad-inputs`, `check-own-bad-inputs` | every own check shown failing on its bad input |
 | `make equiv` | equivalence of the last netlist with the RTL |
