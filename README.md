@@ -153,7 +153,8 @@ checks that need no layout. Other targets:
 | `make check-bad-inputs`, `check-own-bad-inputs` | every own check shown failing on its bad input |
 | `make equiv` | equivalence of the last netlist with the RTL |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
-| `make signoff` | a whole sign-off run on the final layout |
+| `make signoff` | a whole sign-off run on the final layout (into `build/signoff/roseburg_swc/`), then the own checks on it |
+| `make release` | `make signoff`, the run with the release bars (into `build/signoff/release/`), `make handoff` and the read-back against the first run |
 
 `build/` should be a link to a folder outside the checkout, since a full
 build takes a few gigabytes.
