@@ -139,3 +139,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
 $(PICTURES) &: $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+# One endpoint's worst setup path on the final layout, in the flow's timer:
+# make trace-path TRACE_ENDPOINT='pin' [FLOW_DIR=another layout's flow folder]
+.PHONY: trace-path
+trace-path:
+	@test -n "$(TRACE_ENDPOINT)" || { echo "name the endpoint as TRACE_ENDPOINT=pin"; exit 1; }
+	TRACE_ENDPOINT='$(TRACE_ENDPOINT)' $(PNR_RUN) flow/trace_path.tcl

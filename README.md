@@ -62,7 +62,11 @@ Open:
   with spare cells
 - three mutants that no port sequence kills stay as misses of the bench
 - setup is met by only +2.4 ps at SS, 13.9 ps less than on the layout
-  without spare cells; the cause of that loss is not traced
+  without spare cells: bank 6's wire from its response selection to its
+  response register by the hub came out 51 um longer and more weakly driven,
+  and the flow's timer reads that path 19.6 ps better than sign-off, so its
+  repair stopped there (`runs/setup_margin_trace.rst`); the flow's repair
+  margin does not yet cover that gap
 - the SRAMs' timing and power views are typical only, so every figure on a
   path through a macro, and the macros' power, are estimates; sign-off adds
   the release's per-macro figure on top of each macro's Liberty power, so
@@ -148,6 +152,7 @@ checks that need no layout. Other targets:
 | `make handoff` | the hand-off views under `build/handoff/`: routed database and DEF, GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF at SS and FF, SDC of `func` and `shift`, the platform set-up script with its list of memories, and the workload figures on the RTL and the final netlist |
 | `make handoff-readback` | the views read back in fresh timing sessions and compared with a sign-off run |
 | `make cell-breakdown`, `make power-split` | the origin of the placed cells; the power split of a sign-off run |
+| `make trace-path TRACE_ENDPOINT=pin` | one endpoint's worst setup path on the final layout in the flow's timer |
 | `make check-floorplan` | the floorplan, spare cell and scan check of the placed design |
 | `make own-checks` | scan shift, four-state reset, SLVT share and clock arrival on the layout |
 | `make check-bad-inputs`, `check-own-bad-inputs` | every own check shown failing on its bad input |
