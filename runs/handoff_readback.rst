@@ -160,3 +160,6 @@ the flat netlist. The GDS was not run through DRC or LVS here, and the
 memories in it are empty cells. The abstract's pins were checked against the
 layout, but no router at a top has reached them yet. The netlist ran one
 seed of random start values.
+
+The views of release 1.0, on the layout with spare cells, were read back the
+same way, and their table is in ``runs/release-1.0.rst``.

@@ -11,90 +11,33 @@ one flat level, `roseburg_swc`, implemented in ASAP7 at 1.11 GHz (900 ps) with
 
 ![layout](runs/layout_small.png)
 
-## Status
-
-The RTL is frozen and the outline is set from it (62,160 um2 L, bounding box
-240 x 354 um, 84,960 um2, now also a goal of the locked limits). The layout
-carries 936 spare cells for metal-only changes. On the routed layout of the
-flow of commit 5d6794e, the whole sign-off run `full-4` with `--record`
-printed SIGNOFF PASS (28 checks passed; record, which `--record` writes
-rather than compares, and five others not applicable), and the project's
-own scripts passed on the same layout. The confirming whole run without `--record` on that layout is not
-made yet. `signoff/pending` is empty.
-
-Closed:
-
-- specification, interface, integration notes, review table (R1 to R18, each
-  with its test or run), protocol models
-- RTL of every unit at full size (8 banks, 24 macros); bench of twelve runs
-  with its reference model, passing in both simulators; the mutant draw
-  catches 28 of 30 over all modules and 19 of 20 in control logic
-  (`mutants-2`), and the three survivors are listed in `tb/README.rst` with
-  the reason no port sequence tells them from the design
-- constraints for both modes; flow from synthesis to GDS; routed timing met
-  in both modes at both corners by sign-off (`full-4`)
-- spare cells: 36 clusters of inverters, buffers, NAND2, NOR2, AOI21, OAI21,
-  AO22 and scan flops with their tie cells, in the hub strip and every bank
-  tile, every cell within 27 um of one (`runs/spare_cells.rst`)
-- static drop: 1.44% on VDD and 1.55% on VSS against 2.5%, from the bump
-  sites (`full-4`); the power split and the macros' double count are in the
-  specification's Power section
-- DRC with no marker outside the rules that stock blocks break, on every
-  window drawn by the default seed and seeds 2 to 6 (`runs/drc_windows.rst`)
-- hand-off views (`make handoff`) and their read-back in fresh timing
-  sessions, within 2 ps of sign-off at both corners on the layout of commit
-  c682087 (`runs/handoff_readback.rst`)
-- continuous integration runs the function checks beside the layout flow;
-  on a clean checkout of commit 21720fb with an empty HOME it passed in 26
-  minutes, and its final DEF equals the one signed off
-- own checks (scan shift, four-state reset, SLVT share, SRAM clock lead,
-  floorplan, spare cells and scan targets, withdrawn macro, feed points
-  against the bump plan, layout gate, cell breakdown), each shown failing on
-  a bad input; equivalence of the final netlist with the RTL
-
-Open:
-
-- the confirming whole run on the layout with spare cells, and release 1.0
-- DRC was run on 355 of the die's 864 windows over six draws (317 of the
-  376 windows that hold standard cells); the draws rarely pick windows over
-  the macros, so three quarters of the die was not reached
-- the hand-off views and their read-back are not yet rebuilt on the layout
-  with spare cells
-- three mutants that no port sequence kills stay as misses of the bench
-- setup is met by only +2.4 ps at SS, 13.9 ps less than on the layout
-  without spare cells: bank 6's wire from its response selection to its
-  response register by the hub came out 51 um longer and more weakly driven,
-  and the flow's timer reads that path 19.6 ps better than sign-off, so its
-  repair stopped there (`runs/setup_margin_trace.rst`); the flow's repair
-  margin does not yet cover that gap
-- the SRAMs' timing and power views are typical only, so every figure on a
-  path through a macro, and the macros' power, are estimates; sign-off adds
-  the release's per-macro figure on top of each macro's Liberty power, so
-  the power and drop figures count the macros twice (the drop with the
-  release's figures alone is estimated at about 0.8%)
-
 ## Targets and results
+
+Every figure but the starting utilization comes from release 1.0 (commit
+7485252), built from a clean checkout with an empty build folder. "Sign-off" is the whole run of
+`make signoff` at that commit (`release-1.0`), which printed SIGNOFF PASS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps | worst setup slack +2.4 ps (func SS) | sign-off `full-4` |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | worst +12.0 ps (func FF), +26.9 ps at SS | sign-off `full-4` |
-| lookup latency, uncontended | <= 6 cycles | 5 | bench `+test=workload` |
-| same-set operations | >= 1.0 per cycle | 1.000 | bench `+test=workload` |
-| dual issue on different banks | >= 2.0 per cycle | 2.000 | bench `+test=workload` |
-| alternating banks, queue-bound mix | reported | 2.000, 1.030 | bench `+test=workload` |
-| SLVT share | <= 25% of cells | 4.9% of 98,625 | `make check-slvt` |
-| static IR drop per rail | <= 2.5% | 1.44% VDD, 1.55% VSS | sign-off `full-4` |
-| power on the workload | about 105 mW (plan) | 162.8 mW, 141.1 mW of it in the macros, counted twice (75.5 mW Liberty, 65.6 mW configured) | sign-off `full-4` |
-| die area (goal) | <= 84,960 um2 | 84,960 um2 | sign-off `full-4` |
-| starting utilization over the L | 62% | 62.0% (38,545 of 62,160 um2) | `outline_freeze` |
+| core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps | worst setup slack +2.4 ps (func SS) | sign-off `release-1.0` |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | worst +12.0 ps (func FF) | sign-off `release-1.0` |
+| lookup latency, uncontended | <= 6 cycles | 5 | bench `+test=workload` in `release-1.0` |
+| same-set operations | >= 1.0 per cycle | 1.000 | bench `+test=workload` in `release-1.0` |
+| dual issue on different banks | >= 2.0 per cycle | 2.000 | bench `+test=workload` in `release-1.0` |
+| alternating banks, queue-bound mix | reported | 2.000, 1.030 | bench `+test=workload` in `release-1.0` |
+| SLVT share | <= 25% of cells | 4.9% of 98,625 | `make check-slvt` at release 1.0 |
+| static IR drop per rail | <= 2.5% | 1.44% VDD, 1.55% VSS | sign-off `release-1.0` |
+| power on the workload | about 105 mW (plan) | 162.8 mW, 141.1 mW of it in the macros, counted twice (75.5 mW Liberty, 65.6 mW configured) | sign-off `release-1.0` |
+| die area (goal) | <= 84,960 um2 | 84,960 um2 | sign-off `release-1.0` |
+| starting utilization over the L | 62% | 62.0% (38,545 of 62,160 um2) | `outline_freeze` (flow of commit 2649908) |
 | utilization over the L, placed | <= 72% | 64.2% (39,903 um2, spares in) | `make check-floorplan` |
 | cells | about 82,000 | 78,437 synthesized, 98,625 placed | `make cell-breakdown` |
-| SRAM macros | 24 | 24 | floorplan-only run |
+| SRAM macros | 24 | 24 | `make cell-breakdown` |
 | withdrawn 256x256 macro | none | none in netlist or GDS | `make check-withdrawn` |
-| scan | 16 chains | 15 of 1,399 to 1,400 flops on clk, 1 of 61 on reg_clk | `make check-scan` |
-| SRAM clock lead over bank registers | 50 to 100 ps | 66.9 to 98.3 ps | `make check-clock-arrival` |
+| scan | 16 chains | 15 of 1,399 to 1,400 flops on clk, 1 of 61 on reg_clk | `make check-scan` at release 1.0 |
+| SRAM clock lead over bank registers | 50 to 100 ps | 66.9 to 98.3 ps | `make check-clock-arrival` at release 1.0 |
 | spare cells | about 1% | 936, 0.95% of the placed cells | `make check-floorplan` |
+
 
 The 98,625 placed cells hold 75,914 of the synthesized ones (2,523 were
 removed by repair, and 20,940 flops became scan flops) and 22,711 that the
@@ -103,13 +46,67 @@ hold), 1,238 scan enable and scan output buffers, 972 clock tree cells, 365
 port buffers, 12 tie cells and the 936 spare cells. Taps, end caps and
 fillers are not counted (`make cell-breakdown`).
 
-The RTL of every figure is that of commit b84ce34, which has not changed
-since, and the bench that of commit 12f40d2. Sign-off `full-4` and the own
-checks ran on the layout of the flow of commit 5d6794e, built at 8 threads;
-later commits change no layout stage. `outline_freeze` ran on the flow of
-commit 2649908. The records are in `runs/`, with the earlier whole runs on
-the layout without spare cells in `runs/signoff_full-1.rst` to
-`runs/signoff_full-3.rst`.
+## Release 1.0
+
+Release 1.0 is commit 7485252. On a clean checkout of it, with an empty
+build folder, `make release` ran the flow, the whole sign-off run
+`release-1.0` and the project's own checks on the routed netlist, the run
+with the release bars `release-1.0-bars`, then `make handoff` and the views'
+read-back. Both sign-off runs printed SIGNOFF PASS (29 checks passed, five
+not applicable), and `signoff/pending` is empty. The final DEF is the one of
+the earlier runs `full-4` and `drc-seed2` to `drc-seed6`, byte for byte.
+The record is `runs/release-1.0.rst`.
+
+`make handoff` writes the views to `build/handoff/`: the routed database and
+its DEF, GDS (the SRAMs as empty cells), the abstract LEF, Liberty models at
+SS and FF, the netlist, SPEF at SS and FF, SDC of `func` and `shift`, the
+platform setup script with its list of memories, and the workload's latency
+figures on the RTL and on the final netlist. `doc/integration.rst` names
+each file with its stage and corner and says how chip integration should
+read them. At release 1.0 the views read back in fresh timing sessions
+within 2.0 ps of sign-off's port slacks at both corners, and the workload on
+the final netlist gave the RTL's figures.
+
+Closed at this release:
+
+- specification, interface, integration notes, review table (R1 to R18, each
+  with its test or run), protocol models
+- RTL of every unit at full size (8 banks, 24 macros); a bench of twelve runs
+  with its reference model, passing in both simulators; the mutant draw
+  catches 28 of 30 over all modules and 19 of 20 in control logic
+- DRC with no marker outside the rules that stock blocks break, on every
+  window drawn
+- constraints for both modes; the flow from synthesis to GDS with 936 spare
+  cells for metal-only changes; timing met in both modes at both corners
+- static drop within 2.5% per rail from the bump sites; the power split and
+  the macros' double count are in the specification's Power section
+- own checks (scan shift, four-state reset, SLVT share, SRAM clock lead,
+  floorplan, spare cells and scan targets, withdrawn macro, feed points
+  against the bump plan, layout gate, cell breakdown), each shown failing on
+  a bad input; equivalence of the final netlist with the RTL proved by the
+  equivalence tool
+- continuous integration runs the function checks beside the layout flow
+  (26 minutes on a clean checkout with an empty HOME)
+
+Open, and what each rests on:
+
+- DRC ran on 355 of the die's 864 windows over the default draw and seeds 2
+  to 6 (317 of the 376 windows that hold standard cells). The sign-off tool
+  draws a fifth of the windows a run and rarely picks those over the macros,
+  so three quarters of the die was not reached (`runs/drc_windows.rst`).
+- Setup is met by only +2.4 ps at SS. Bank 6's wire from its response
+  selection to its response register by the hub is long and weakly driven,
+  and the flow's timer reads that path 19.6 ps better than sign-off, so its
+  repair stopped there. The flow's repair margin does not yet cover that gap
+  (`runs/setup_margin_trace.rst`).
+- Three mutants that no port sequence can kill stay as misses of the bench
+  (`tb/README.rst`), and the sign-off rtl check rests 5 of 65,750 compare
+  points on 20,000 random cycles, which the own equivalence run proves.
+- The SRAMs' timing and power views are typical only, so every figure on a
+  path through a macro, and the macros' power, are estimates. Sign-off adds
+  the configured per-macro figure on top of each macro's Liberty power, so
+  power and drop count the macros twice (the drop with the configured
+  figures alone is estimated at about 0.8%).
 
 ## Layout of the repository
 
@@ -162,4 +159,7 @@ checks that need no layout. Other targets:
 | `make release` | `make signoff`, the run with the release bars (into `build/signoff/release/`), `make handoff` and the read-back against the first run |
 
 `build/` should be a link to a folder outside the checkout, since a full
-build takes a few gigabytes.
+build takes a few gigabytes. On 15 cores, `make release` took three and a
+half hours for release 1.0. A whole sign-off run at 8 jobs needs up to 26 GB
+of memory and the netlist bench of `make handoff` up to 29 GB, so no other
+large job should run beside either.
