@@ -85,8 +85,9 @@ Closed at this release:
   against the bump plan, layout gate, cell breakdown), each shown failing on
   a bad input; equivalence of the final netlist with the RTL proved by the
   equivalence tool
-- continuous integration runs the function checks beside the layout flow
-  (26 minutes on a clean checkout with an empty HOME)
+- continuous integration runs the function checks beside the layout flow;
+  on a clean checkout of commit 5f563b9 with an empty HOME it passed in 29
+  minutes, and its final DEF equals release 1.0's
 
 Open, and what each rests on:
 
