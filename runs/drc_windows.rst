@@ -9,7 +9,9 @@ and 6 cores::
 
     signoff run signoff/roseburg_swc.toml --only drc --seed N -j 6 --out build/signoff/drc-seedN
 
-for N = 2 to 6. Each took 43 to 49 minutes beside other work.
+for N = 2 to 6. Each took 43 to 49 minutes beside other work. Seeds 7 and 8
+followed later on the same layout, two at a time, in 44 and 47 minutes; the
+final DEF of release 1.0 is byte-identical to the one they read.
 ``scripts/drc_windows.py`` finds the place of every window from its clipped
 GDS and writes the table and map of ``runs/drc_windows.txt``.
 
@@ -27,14 +29,17 @@ drc-seed3   173     173        48      0                       246,984
 drc-seed4   173     171        24      0                       240,125
 drc-seed5   173     170        13      0                       242,344
 drc-seed6   173     173        17      0                       242,412
+drc-seed7   173     171        12      0                       242,607
+drc-seed8   173     166        13      0                       230,747
 ==========  ======  =========  ======  ======================  ==============
 
-Together the six draws covered 355 of the die's 864 windows (41%). The 228
-windows of the notch hold nothing, so 355 of the 636 windows of the L (56%)
-were checked, and 317 of the 376 windows that hold standard cells (84%).
+Together the eight draws covered 380 of the die's 864 windows (44%). The 228
+windows of the notch hold nothing, so 380 of the 636 windows of the L (60%)
+were checked, and 328 of the 376 windows that hold standard cells (87%).
 
 The draws are far from uniform. Each new seed found fewer new windows, and
-after six draws they still come back to the windows with standard cells.
+after eight draws they still come back to the windows with standard cells.
+Seeds 4 to 8 added 24, 13, 17, 12 and 13 new windows.
 Windows that lie mostly over a macro hold only the macro's abstract, its pins
 and the power grid, and are rarely drawn. So three quarters of the die's
 windows were not reached, and more seeds would add little. By region:
@@ -42,16 +47,16 @@ windows were not reached, and more seeds would add little. By region:
 =========================  =======  ======
 Region                     Covered  Of
 =========================  =======  ======
-hub strip                  146      168
-notch inner edges          14       31
+hub strip                  147      168
+notch inner edges          15       31
 SRAM edges, bank 0         25       50
-SRAM edges, bank 1         21       50
-SRAM edges, bank 2         14       50
-SRAM edges, bank 3         13       50
-SRAM edges, bank 4         14       46
-SRAM edges, bank 5         12       46
-SRAM edges, bank 6         14       46
-SRAM edges, bank 7         13       46
+SRAM edges, bank 1         22       50
+SRAM edges, bank 2         17       50
+SRAM edges, bank 3         17       50
+SRAM edges, bank 4         17       46
+SRAM edges, bank 5         16       46
+SRAM edges, bank 6         19       46
+SRAM edges, bank 7         17       46
 =========================  =======  ======
 
 A window counts as an SRAM edge when a macro's outline crosses it, and most

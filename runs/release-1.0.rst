@@ -27,7 +27,7 @@ hand-off views and read-back      02:25     03:21     56
 ================================  ========  ========  =======
 
 The final DEF of this build equals, byte for byte, the one that the runs
-``full-4`` and ``drc-seed2`` to ``drc-seed6`` judged, so those runs stand for
+``full-4`` and ``drc-seed2`` to ``drc-seed8`` judged, so those runs stand for
 this layout too.
 
 Sign-off
@@ -158,7 +158,7 @@ What the runs do not cover
 --------------------------
 
 DRC ran on the default draw of 173 of the die's 864 windows, as in
-``full-4``; with seeds 2 to 6 on the same layout, 355 windows were checked
+``full-4``; with seeds 2 to 8 on the same layout, 380 windows were checked
 (``runs/drc_windows.rst``). LVS traced metal and vias to the pins without
 extracting devices. The SRAMs' timing and power views are typical only, and
 power and drop count each macro twice. The rtl check rests 5 of 65,750

@@ -54,7 +54,7 @@ build folder, `make release` ran the flow, the whole sign-off run
 with the release bars `release-1.0-bars`, then `make handoff` and the views'
 read-back. Both sign-off runs printed SIGNOFF PASS (29 checks passed, five
 not applicable), and `signoff/pending` is empty. The final DEF is the one of
-the earlier runs `full-4` and `drc-seed2` to `drc-seed6`, byte for byte.
+the runs `full-4` and `drc-seed2` to `drc-seed8`, byte for byte.
 The record is `runs/release-1.0.rst`.
 
 `make handoff` writes the views to `build/handoff/`: the routed database and
@@ -91,10 +91,11 @@ Closed at this release:
 
 Open, and what each rests on:
 
-- DRC ran on 355 of the die's 864 windows over the default draw and seeds 2
-  to 6 (317 of the 376 windows that hold standard cells). The sign-off tool
+- DRC ran on 380 of the die's 864 windows over the default draw and seeds 2
+  to 8 (328 of the 376 windows that hold standard cells). The sign-off tool
   draws a fifth of the windows a run and rarely picks those over the macros,
-  so three quarters of the die was not reached (`runs/drc_windows.rst`).
+  and the last seeds added 12 and 13 windows each, so three quarters of the
+  die was not reached (`runs/drc_windows.rst`).
 - Setup is met by only +2.4 ps at SS. Bank 6's wire from its response
   selection to its response register by the hub is long and weakly driven,
   and the flow's timer reads that path 19.6 ps better than sign-off, so its
