@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Windows covered by sign-off DRC runs, and their markers
 
-Usage: drc_windows.py DEF OUT RUN [RUN ...]   (RUN: a sign-off output folder)
+Usage: drc_windows.py DEF OUT RULES RUN [RUN ...]   (RUN: a sign-off output folder)
+
+OUT gets the table and map of windows; RULES gets every rule with markers in the
+runs and their count (these runs all passed, so the sign-off judges each of them
+stock; scripts/drc_tiles.py reads the list).
 """
 import collections
 import glob
@@ -97,13 +101,16 @@ def in_notch(column, row):
 
 
 def main():
-    if len(sys.argv) < 3:
+    if len(sys.argv) < 5:
         raise SystemExit(__doc__)
     banks = macros_of(sys.argv[1])
     out = sys.argv[2]
+    rules_out = sys.argv[3]
+    runs = sys.argv[4:]
+    all_rules = collections.Counter()
     covered = {}
     lines = []
-    for run in sys.argv[3:]:
+    for run in runs:
         name = os.path.basename(os.path.normpath(run))
         report_path = os.path.join(run, "report.json")
         if not os.path.exists(report_path):
@@ -128,6 +135,9 @@ def main():
             for line in handle:
                 if line.strip():
                     rules[line.split()[0]] += 1
+        if check["status"] != "pass":
+            raise SystemExit(f"drc_windows: the drc check of {run} did not pass, so its rules are not stock")
+        all_rules.update(rules)
         figures = check["figures"]
         lines.append((name, check["status"], len(files), len(windows), len(new), len(covered),
                       figures["drc_violations"]["value"], figures["drc_stock_markers"]["value"], len(rules)))
@@ -135,7 +145,7 @@ def main():
     total = COLUMNS * ROWS
     outside_notch = sum(1 for c in range(COLUMNS) for r in range(ROWS) if not in_notch(c, r))
     with open(out, "w") as handle:
-        handle.write(f"# Written by scripts/drc_windows.py from {' '.join(sys.argv[3:])}\n")
+        handle.write(f"# Written by scripts/drc_windows.py from {' '.join(runs)}\n")
         handle.write("# run, verdict, windows drawn, distinct, new, covered so far, markers judged, "
                      "stock markers, stock rules\n")
         for line in lines:
@@ -168,6 +178,11 @@ def main():
                 else:
                     cells.append(".")
             handle.write("".join(cells).rstrip() + "\n")
+    with open(rules_out, "w") as handle:
+        handle.write(f"# Written by scripts/drc_windows.py from {' '.join(runs)}\n")
+        handle.write("# rules with markers in these passing sign-off drc runs, and their markers in all of them\n")
+        for rule, count in sorted(all_rules.items()):
+            handle.write(f"{rule} {count}\n")
     with open(out) as handle:
         print(handle.read(), end="")
 
