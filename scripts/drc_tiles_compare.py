@@ -19,21 +19,9 @@ import sys
 
 import klayout.db as kdb
 
+from drc_windows import widest_box
+
 MARGIN = 1.0
-
-
-def window_box(path):
-    layout = kdb.Layout()
-    layout.read(path)
-    top = layout.top_cell()
-    widest = None
-    for index in layout.layer_indexes():
-        box = top.dbbox_per_layer(index)
-        if box.empty() or box.width() > 14 or box.height() > 14:
-            continue
-        if widest is None or box.area() > widest.area():
-            widest = box
-    return widest
 
 
 def read_markers(path):
@@ -85,7 +73,7 @@ def main():
         run_tiles = collections.Counter()
         run_signoff = collections.Counter()
         for path in files:
-            box = window_box(path)
+            box = widest_box(path)
             if box is None:
                 continue
             area = box.enlarged(-MARGIN, -MARGIN)

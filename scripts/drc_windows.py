@@ -24,9 +24,9 @@ ARM_WIDTH = 120.0
 ARM_BOTTOM = 164.0
 
 
-# A window's place is the centre of its widest layer once clipped. The die's 864 windows are 24
-# columns of 10 um by 36 rows of 354/36 um.
-def window_of(path):
+# The extent of a window's clip: the box of its widest layer, leaving out layers (the
+# boundary, the grid's long straps) that the clip keeps whole
+def widest_box(path):
     layout = kdb.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -39,6 +39,13 @@ def window_of(path):
             continue
         if widest is None or box.area() > widest.area():
             widest = box
+    return widest
+
+
+# A window's place is the centre of its widest layer once clipped. The die's 864 windows are 24
+# columns of 10 um by 36 rows of 354/36 um.
+def window_of(path):
+    widest = widest_box(path)
     if widest is None:
         return None
     center = widest.center()
