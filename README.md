@@ -90,8 +90,9 @@ Closed at this release:
   failing on a bad input; equivalence of the final netlist with the RTL proved by the
   equivalence tool
 - continuous integration runs the function checks beside the layout flow;
-  on a clean checkout of commit 5f563b9 with an empty HOME it passed in 29
-  minutes, and its final DEF equals release 1.0's
+  on a clean checkout of commit 0745416 with an empty HOME it passed in 25
+  minutes (1,470 s), and its final DEF equals release 1.0's; later commits
+  change only scripts that CI does not run, and records
 
 Open, and what each rests on:
 
