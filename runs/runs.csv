@@ -26,4 +26,3 @@ signoff,16.3,0.0,10.9,0,0,41071,100550,signoff_full-3,2026-12-20
 final,9.9,0.0,12.6,0,0,40979,98649,spare_cells,2026-12-20
 signoff,2.4,0.0,12.0,0,0,40979,98625,signoff_full-4,2026-12-20
 signoff,2.4,0.0,12.0,0,0,40979,98625,release-1.0,2026-12-21
-drc_tiles,,,,,0,,,drc_tiles,2026-12-21

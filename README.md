@@ -74,19 +74,17 @@ Closed at this release:
 - RTL of every unit at full size (8 banks, 24 macros); a bench of twelve runs
   with its reference model, passing in both simulators; the mutant draw
   catches 28 of 30 over all modules and 19 of 20 in control logic
-- DRC with no marker outside the rules that stock blocks break, on every
-  window drawn: the sign-off drc check passed on 380 of the die's 864
-  windows over its default draw and seeds 2 to 8, and the project's tile run
-  of the flow's KLayout deck (`make drc-tiles`, run `drc_tiles` with the
-  scripts of commit b0ea9f5 on release 1.0's layout) passed every one of the 864 windows, finding markers only in the
-  16 rules that the sign-off runs judged stock (`runs/drc_windows.rst`)
+- DRC: the sign-off drc check passed with no marker outside the rules that
+  stock blocks break, in the whole runs and with seeds 2 to 8 on the same
+  layout; each run noted "the deck ran on 173 of the die's 864 windows;
+  --seed draws others" (`runs/drc_windows.rst`)
 - constraints for both modes; the flow from synthesis to GDS with 936 spare
   cells for metal-only changes; timing met in both modes at both corners
 - static drop within 2.5% per rail from the bump sites; the power split and
   the macros' double count are in the specification's Power section
 - own checks (scan shift, four-state reset, SLVT share, SRAM clock lead,
   floorplan, spare cells and scan targets, withdrawn macro, feed points
-  against the bump plan, layout gate, cell breakdown, DRC tiles), each shown
+  against the bump plan, layout gate, cell breakdown), each shown
   failing on a bad input; equivalence of the final netlist with the RTL proved by the
   equivalence tool
 - continuous integration runs the function checks beside the layout flow;
@@ -96,11 +94,9 @@ Closed at this release:
 
 Open, and what each rests on:
 
-- The sign-off drc check itself covered 380 of the 864 windows: it draws a
-  fifth of them a run and rarely those over the macros, and seeds 7 and 8
-  added 12 and 13 new windows each. The other windows rest on the project's
-  tile run, which accepts a rule as stock only where the sign-off runs did
-  (`runs/drc_windows.rst`).
+- The drc check samples windows: each run checks 173 of the die's 864,
+  drawn from its seed, so a window that none of the eight seeds drew was not
+  checked (`runs/drc_windows.rst`).
 - Setup is met by only +2.4 ps at SS. Bank 6's wire from its response
   selection to its response register by the hub is long and weakly driven,
   and the flow's timer reads that path 19.6 ps better than sign-off, so its
@@ -158,7 +154,6 @@ checks that need no layout. Other targets:
 | `make cell-breakdown`, `make power-split` | the origin of the placed cells; the power split of a sign-off run |
 | `make trace-path TRACE_ENDPOINT=pin` | one endpoint's worst setup path on the final layout in the flow's timer |
 | `make check-floorplan` | the floorplan, spare cell and scan check of the placed design |
-| `make drc-tiles` | the flow's KLayout DRC deck on every window of the final GDS, in tiles (outside CI, 46 minutes on 14 jobs) |
 | `make own-checks` | scan shift, four-state reset, SLVT share and clock arrival on the layout |
 | `make check-bad-inputs`, `check-own-bad-inputs` | every own check shown failing on its bad input |
 | `make equiv` | equivalence of the last netlist with the RTL |
