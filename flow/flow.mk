@@ -136,8 +136,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
 	    || { tail -20 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/merge_gds.log
 
-$(PICTURES) &: $(FLOW_DIR)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+$(PICTURES) &: $(FLOW_DIR)/final.def flow/picture.tcl flow/picture.py
+	PICTURE_SCENE=$(FLOW_DIR)/picture_scene.txt openroad -no_init -no_splash -exit flow/picture.tcl \
+	    > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	    && klayout -zz -rd scene=$(FLOW_DIR)/picture_scene.txt -rd out_dir=runs -r flow/picture.py \
+	    >> $(FLOW_DIR)/logs/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
 # One endpoint's worst setup path on the final layout, in the flow's timer:
