@@ -25,11 +25,18 @@ options.lefdef_config.lef_files = [
 ]
 options.lefdef_config.read_lef_with_def = False
 
+
+# KLayout ends with status 0 when sys.exit is given a message, so the status is a number.
+def fail(message):
+    sys.stderr.write(f"merge_gds: {message}\n")
+    sys.exit(1)
+
+
 layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"merge_gds: no cell {top_name} in the DEF")
+    fail(f"no cell {top_name} in the DEF")
 
 # Cells keep their names but lose the abstract shapes that the LEF gave them, so that the
 # kit's layouts read next fill them. Via cells stay as the DEF made them.
@@ -59,7 +66,7 @@ for cell in merged.top_cells():
         print(f"merge_gds: {cell.name} is placed nowhere")
         faults += 1
 if faults:
-    sys.exit(f"merge_gds: {faults} faults, no GDS written")
+    fail(f"{faults} faults, no GDS written")
 
 merged.write(out)  # noqa: F821
 print(f"merge_gds: {out} with {merged.cells()} cells")  # noqa: F821
