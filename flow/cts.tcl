@@ -3,6 +3,7 @@ set previous_stage place
 set both_modes 1
 source [file dirname [info script]]/open.tcl
 set reports $::env(FLOW_DIR)/reports
+source [file dirname [info script]]/hold_report.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -136,6 +137,127 @@ dict for {bank pins} $sram_pins {
         $bank [$best getName] [expr {[sram_arrival $pins] - $sram_target}]]
 }
 set_wire_rc -clock -layer M5
+
+# Scan chains in clock leaf order. A shift link between flops of two leaves carries the
+# skew between them, and in release 1.0 nine of every ten hold buffers sat on shift links.
+# Each chain keeps its flops and its last flop, and its other flops follow each other leaf
+# by leaf, the leaves from the latest clock arrival to the earliest, so that a link between
+# two leaves launches no earlier than it captures.
+proc scan_source {net} {
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return [lindex [$net getBTerms] 0]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            error "cts: scan net [$net getName] has no driver"
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            error "cts: scan net [$net getName] is driven by $master"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set clock_arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set clock_arrivals [sta::sta_to_db_inst [$pin instance]] [get_property $pin arrival_max_rise]
+}
+set next_in_chain [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set source [scan_source [[$inst findITerm SI] getNet]]
+    dict set next_in_chain $source $inst
+}
+set links_across 0
+set links_across_before 0
+set chain_buffers_removed 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set members {}
+    set node $scan_in
+    while {[dict exists $next_in_chain $node]} {
+        set node [dict get $next_in_chain $node]
+        lappend members $node
+    }
+    if {[llength $members] < 2} {
+        error "cts: scan chain $chain has [llength $members] flops"
+    }
+    set head_net [[[lindex $members 0] findITerm SI] getNet]
+    set last [lindex $members end]
+
+    set leaf_arrivals [dict create]
+    foreach flop [lrange $members 0 end-1] {
+        set arrival 0.0
+        if {[dict exists $clock_arrivals $flop]} {
+            set arrival [dict get $clock_arrivals $flop]
+        }
+        dict lappend leaf_arrivals [[$flop findITerm CLK] getNet] $arrival
+    }
+    set leaf_rank [dict create]
+    set rank 0
+    foreach item [lsort -real -decreasing -index 1 [lmap {leaf arrivals} $leaf_arrivals {
+        list $leaf [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }]] {
+        dict set leaf_rank [lindex $item 0] $rank
+        incr rank
+    }
+    set keyed {}
+    set index 0
+    foreach flop [lrange $members 0 end-1] {
+        lappend keyed [list [dict get $leaf_rank [[$flop findITerm CLK] getNet]] $index $flop]
+        incr index
+    }
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+    lappend ordered $last
+
+    # Old link nets whose buffers serve only the chain are left without loads below
+    set old_nets {}
+    set previous ""
+    foreach flop $members {
+        set leaf [[$flop findITerm CLK] getNet]
+        if {$previous ne "" && $leaf ne $previous} { incr links_across_before }
+        set previous $leaf
+        set si [$flop findITerm SI]
+        lappend old_nets [[$si getNet] getName]
+        $si disconnect
+    }
+    set net $head_net
+    set previous ""
+    foreach flop $ordered {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+        set leaf [[$flop findITerm CLK] getNet]
+        if {$previous ne "" && $leaf ne $previous} { incr links_across }
+        set previous $leaf
+    }
+
+    # Buffers and inverters left driving nothing
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach name [lsort -unique $old_nets] {
+            set old [$block findNet $name]
+            if {$old eq "NULL" || [llength [$old getBTerms]] || [llength [$old getITerms]] != 1} continue
+            set inst [[lindex [$old getITerms] 0] getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] && ![string match INV* $master]} continue
+            lappend old_nets [[[$inst findITerm A] getNet] getName]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $old
+            incr chain_buffers_removed
+            set removed 1
+        }
+    }
+}
+puts "cts: scan links between clock leaves $links_across_before before reordering, $links_across after, $chain_buffers_removed buffers freed"
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -153,8 +275,10 @@ report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_clock_latency -digits 1 > $reports/cts_latency.txt
 
 # Setup at the slow corner, then hold at both corners in both modes
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $early_setup_margin
+hold_needs_write $reports/hold_needs_cts.tsv $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+hold_cells_write $reports/hold_cells_cts.txt
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check.txt
 

@@ -4,6 +4,7 @@ set both_modes 1
 set ::clock_tree_built 1
 source [file dirname [info script]]/open.tcl
 set reports $::env(FLOW_DIR)/reports
+source [file dirname [info script]]/hold_report.tcl
 set scenes {func_slow func_fast shift_slow shift_fast}
 
 # Parasitics of each corner: sign-off's where a run of it left them (ECO_SPEF_DIR names
@@ -17,6 +18,10 @@ foreach scene $scenes {
         read_spef -corner $scene $::env(FLOW_DIR)/route.spef
     }
 }
+
+# The port budgets count from the register nearest the mean clock arrival, which is found
+# again on the extracted wires, as sign-off finds it
+read_constraints
 
 set before {}
 foreach scene $scenes {
@@ -81,11 +86,12 @@ dict for {bank arrivals} $bank_registers {
 close $trim_report
 
 # Repair only when something misses: a new route costs most of this stage
+hold_needs_write $reports/hold_needs_eco.tsv $hold_margin
 set setup_slack [scene_slack func_slow max]
 set hold_slack [tcl::mathfunc::min {*}[lmap scene $scenes { scene_slack $scene min }]]
 set electrical [file size $reports/eco_before_electrical.txt]
 set repaired 0
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || [dict size $branch_sizes]} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < $hold_margin || $electrical > 0 || [dict size $branch_sizes]} {
     set repaired 1
     set_routing_layers -signal $signal_layers -clock $clock_layers
     remove_fillers
@@ -94,8 +100,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || [dict size $branch
         replace_cell [get_cells sram_clock_buffer_$bank] $master
     }
     without_test_constants { repair_design -slew_margin 10 }
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     detailed_placement
     global_route -end_incremental
 
@@ -105,6 +111,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || [dict size $branch
     global_connect
     check_placement -verbose -report_file_name $reports/eco_check.txt
 }
+hold_cells_write $reports/hold_cells_eco.txt
 
 set violations 0
 if {[file exists $reports/eco_drc.rpt]} {
@@ -113,21 +120,12 @@ if {[file exists $reports/eco_drc.rpt]} {
     close $drc
 }
 
-# Database and DEF before the extraction, which drops the router's patches
+# The extraction of the result follows in a step of its own, and the final stage times it
 write_db $::env(FLOW_DIR)/eco.odb
 write_def $::env(FLOW_DIR)/eco.def
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/eco.spef
-foreach scene $scenes {
-    read_spef -corner $scene $::env(FLOW_DIR)/eco.spef
-}
-
-report_checks -scene func_slow -path_delay max -group_path_count 10 -digits 1 > $reports/eco_after_setup.txt
-report_checks -scene func_fast -path_delay min -group_path_count 10 -digits 1 > $reports/eco_after_hold.txt
 foreach scene $scenes {
     lassign [dict get $before $scene] setup hold
-    puts [format "eco: %-10s setup %6.1f -> %6.1f ps, hold %6.1f -> %6.1f ps" \
-        $scene $setup [scene_slack $scene max] $hold [scene_slack $scene min]]
+    puts [format "eco: %-10s before the ECO setup %6.1f ps, hold %6.1f ps" $scene $setup $hold]
 }
 puts "eco: repaired $repaired, router violations $violations"
 if {$violations > 0} {

@@ -14,6 +14,7 @@ write_verilog -remove_cells [concat $filler_cells $tap_cell] $::env(FLOW_DIR)/fi
 foreach scene $scenes {
     read_spef -corner $scene $::env(FLOW_DIR)/eco.spef
 }
+read_constraints
 
 # Timing on the extracted wires
 foreach scene $scenes {

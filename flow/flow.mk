@@ -10,7 +10,7 @@ FUNC_SDC := $(abspath constraints/func.sdc)
 SHIFT_SDC := $(abspath constraints/shift.sdc)
 export PLATFORM_DIR FLOW_DIR THREADS NETLIST FUNC_SDC SHIFT_SDC
 
-STAGE_SCRIPTS := flow/open.tcl flow/settings.tcl constraints/func.sdc
+STAGE_SCRIPTS := flow/open.tcl flow/settings.tcl constraints/func.sdc tools/pnr.mk
 LATE_SCRIPTS := $(STAGE_SCRIPTS) constraints/shift.sdc
 HANDOFF_DIR := $(abspath $(BUILD))/handoff
 PICTURES := runs/layout.png runs/layout_small.png
@@ -102,27 +102,44 @@ $(FLOW_DIR)/place.def: $(STAMPS)/place.sha
 	$(call layout_stage,place)
 	@grep -h "^place:" $(FLOW_DIR)/logs/place.log
 
-$(STAMPS)/cts.sha: $(FLOW_DIR)/place.def flow/cts.tcl $(LATE_SCRIPTS) FORCE
+$(STAMPS)/cts.sha: $(FLOW_DIR)/place.def flow/cts.tcl flow/hold_report.tcl $(LATE_SCRIPTS) FORCE
 	$(content_stamp)
 $(FLOW_DIR)/cts.odb: $(STAMPS)/cts.sha
 	$(call layout_stage,cts)
 	@grep -h "^cts:" $(FLOW_DIR)/logs/cts.log
 
-$(STAMPS)/route.sha: $(FLOW_DIR)/cts.odb flow/route.tcl $(LATE_SCRIPTS) FORCE
+$(STAMPS)/route.sha: $(FLOW_DIR)/cts.odb flow/route.tcl flow/hold_report.tcl $(LATE_SCRIPTS) FORCE
 	$(content_stamp)
 $(FLOW_DIR)/route.def: $(STAMPS)/route.sha
 	$(call layout_stage,route)
 	@grep -h "^groute:\|^route:" $(FLOW_DIR)/logs/route.log
 
+# Parasitics of a routed stage, extracted in OpenROAD as sign-off extracts them
+define extract_stage
+	@echo "extraction: $(1)"
+	@EXTRACT_STAGE=$(1) openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract_stage.tcl \
+	    > $(FLOW_DIR)/logs/extract_$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/extract_$(1).log; exit 1; }
+endef
+
+$(STAMPS)/route_extract.sha: $(FLOW_DIR)/route.def flow/extract_stage.tcl flow/extract.tcl flow/settings.tcl FORCE
+	$(content_stamp)
+$(FLOW_DIR)/route.spef: $(STAMPS)/route_extract.sha
+	$(call extract_stage,route)
+
 # With ECO_SPEF_DIR set to a sign-off run's parasitics folder, the ECO times the routed
 # design on sign-off's own extraction.
-$(STAMPS)/eco.sha: $(FLOW_DIR)/route.def flow/eco.tcl $(LATE_SCRIPTS) FORCE
+$(STAMPS)/eco.sha: $(FLOW_DIR)/route.def $(FLOW_DIR)/route.spef flow/eco.tcl flow/hold_report.tcl $(LATE_SCRIPTS) FORCE
 	$(content_stamp)
 $(FLOW_DIR)/eco.def: $(STAMPS)/eco.sha
 	$(call layout_stage,eco)
 	@grep -h "^eco:" $(FLOW_DIR)/logs/eco.log
 
-$(STAMPS)/finish.sha: $(FLOW_DIR)/eco.def flow/finish.tcl $(LATE_SCRIPTS) FORCE
+$(STAMPS)/eco_extract.sha: $(FLOW_DIR)/eco.def flow/extract_stage.tcl flow/extract.tcl flow/settings.tcl FORCE
+	$(content_stamp)
+$(FLOW_DIR)/eco.spef: $(STAMPS)/eco_extract.sha
+	$(call extract_stage,eco)
+
+$(STAMPS)/finish.sha: $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.spef flow/finish.tcl $(LATE_SCRIPTS) FORCE
 	$(content_stamp)
 $(FLOW_DIR)/final.def: $(STAMPS)/finish.sha
 	$(call layout_stage,finish)
@@ -149,3 +166,12 @@ $(PICTURES) &: $(FLOW_DIR)/final.def flow/picture.tcl flow/picture.py
 trace-path:
 	@test -n "$(TRACE_ENDPOINT)" || { echo "name the endpoint as TRACE_ENDPOINT=pin"; exit 1; }
 	TRACE_ENDPOINT='$(TRACE_ENDPOINT)' $(PNR_RUN) flow/trace_path.tcl
+
+# Placement and global-route estimates against a sign-off run's parasitics on the final
+# layout: make estimate-error SIGNOFF_RUN=build/signoff/NAME
+.PHONY: estimate-error
+estimate-error:
+	@test -n "$(SIGNOFF_RUN)" || { echo "name the sign-off run of this layout, as SIGNOFF_RUN=build/signoff/NAME"; exit 1; }
+	SIGNOFF_RUN=$(abspath $(SIGNOFF_RUN)) $(PNR_RUN) flow/estimate_error.tcl > $(FLOW_DIR)/logs/estimate_error.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/estimate_error.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/estimate_error.txt

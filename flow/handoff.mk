@@ -52,7 +52,7 @@ $(HANDOFF_DIR)/roseburg_swc.gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(M
 # database is the final DEF read into OpenROAD. The same session extracts the parasitics
 # with sign-off's rules and via resistances.
 $(HANDOFF_DIR)/roseburg_swc.odb $(HANDOFF_DIR)/roseburg_swc_SS.spef $(HANDOFF_DIR)/roseburg_swc_FF.spef &: \
-    $(FLOW_DIR)/final.def flow/handoff_extract.tcl flow/settings.tcl
+    $(FLOW_DIR)/final.def flow/handoff_extract.tcl flow/extract.tcl flow/settings.tcl
 	$(call handoff_step,extract,$(HANDOFF_ENV) openroad -no_init -no_splash -threads $(THREADS) -exit flow/handoff_extract.tcl)
 
 # Abstract and constraints. The abstract's blockages are cut back to the L and checked

@@ -14,13 +14,13 @@ buffer_ports
 repair_design -case_ports
 detailed_placement
 
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $early_setup_margin
 detailed_placement
 
 # A second round may take SLVT, for the ends that LVT and RVT leave behind
 reset_dont_use
 set_dont_use $dont_use
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $early_setup_margin
 
 # Repair sets aside the paths from rst_n through the reset gating to the ready and valid
 # outputs, because their port budgets leave them no room. Their few cells go to SLVT here

@@ -4,6 +4,7 @@ set both_modes 1
 set ::clock_tree_built 1
 source [file dirname [info script]]/open.tcl
 set reports $::env(FLOW_DIR)/reports
+source [file dirname [info script]]/hold_report.tcl
 
 # Global route on M2 to M7, which must end without overflow
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -19,8 +20,10 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
 without_test_constants { repair_design -slew_margin 10 }
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
+hold_needs_write $reports/hold_needs_route.tsv $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+hold_cells_write $reports/hold_cells_route.txt
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -54,19 +57,9 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose -report_file_name $reports/route_check.txt
 
-# Database and DEF before the extraction, which drops the router's patches
+# The extraction that times the routed wires follows in a step of its own
 write_db $::env(FLOW_DIR)/route.odb
 write_def $::env(FLOW_DIR)/route.def
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/route.spef
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-    read_spef -corner $scene $::env(FLOW_DIR)/route.spef
-}
-report_checks -scene func_slow -path_delay max -group_path_count 10 -digits 1 > $reports/route_setup.txt
-report_checks -scene func_fast -path_delay min -group_path_count 10 -digits 1 > $reports/route_hold.txt
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-    puts [format "route: %s setup %.1f ps, hold %.1f ps" $scene [scene_slack $scene max] [scene_slack $scene min]]
-}
 puts "route: router violations $violations"
 if {$violations > 0} {
     error "route: $violations violations left after detailed routing, see $reports/route_drc.rpt"

@@ -99,8 +99,30 @@ set clock_max_skew 30
 set sram_clock_lead 90
 set sram_branch_reach 230.0
 
-# Timing repair after the tree
-set hold_margin 10
+# Setup repair margins by stage. On release 1.0's final layout, `make estimate-error` set
+# the estimates against sign-off's parasitics for the 300 worst setup endpoints at SS (run
+# estimate_error, runs/timing_correlation.rst): placement estimates were 10 ps pessimistic
+# on average but 18 ps optimistic at the 97th percentile, global-route estimates 6 ps
+# pessimistic and 21 ps optimistic, the worst on the long bank-to-hub response wires.
+# Before the route the layout tool's own allowance of about 1% of the period is enough.
+# The repair on the global routes keeps 10 ps, half the optimistic tail, since the ECO
+# times on sign-off's extraction and takes the 15 ps goal and 3 ps more. A trial with 10
+# and 20 ps before and on the global routes kept 1,100 more hold cells and 1,600 more
+# cells for 12 ps more margin (runs/timing_correlation.rst).
+set early_setup_margin 0
+set route_setup_margin 10
+set eco_setup_margin 18
+
+# Hold repair margin on top of the 8 ps uncertainty. The same run found the estimates of
+# hold slack at FF at most 3.0 ps (placement) and 3.3 ps (global routes) optimistic for 97%
+# of the 300 worst endpoints; the ECO times on sign-off's extraction. The layout tool's hold
+# repair also pads ends that meet the margin narrowly, which took 6,399 of release 1.0's
+# 10,923 hold cells, unless the tool's make include gives options against it.
+set hold_margin 3
+set hold_repair_options {}
+if {[info exists ::env(PNR_HOLD_REPAIR_OPTIONS)]} {
+    set hold_repair_options $::env(PNR_HOLD_REPAIR_OPTIONS)
+}
 
 # Routing
 set signal_layers M2-M7

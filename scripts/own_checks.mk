@@ -83,7 +83,7 @@ check-clock-arrival:
 # Bad inputs. Each target below passes only when its check fails on the bad input with
 # the expected message, so a check that fails for some other reason is caught too.
 BAD_DIR = $(OWN_DIR)/bad_inputs
-BAD_TARGETS = bad-input-scan bad-input-xprop bad-input-slvt bad-input-clock-arrival
+BAD_TARGETS = bad-input-scan bad-input-xprop bad-input-slvt bad-input-clock-arrival bad-input-hold-breakdown bad-input-timing-correlation
 
 .PHONY: check-own-bad-inputs $(BAD_TARGETS) scan-broken-chain
 
