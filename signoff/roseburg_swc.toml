@@ -164,3 +164,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the 16 chains are stitched after global placement; the RTL ties scan_out low"
+
+# Setup margin at the slow corner, against the flow-to-sign-off spread
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
