@@ -212,8 +212,12 @@ Chain    Clock        Flops           Ports
 15       ``reg_clk``  61              ``scan_in[15]``, ``scan_out[15]``
 =======  ===========  ==============  ==================================
 
-The chains are stitched by location after global placement, so their order
-follows the layout and changes with it. No chain ends on the first flop of a
+The chains are stitched by location after global placement. Once the clock
+tree stands, each chain keeps its flops but is put in clock leaf order: the
+flops of one leaf follow each other, and the leaves run from the latest clock
+arrival to the earliest, so a shift link between two leaves launches, on the
+tree stage's estimates, no earlier than it captures. The order therefore
+follows the layout and the tree and changes with them. No chain ends on the first flop of a
 synchronizer. Shift runs at 100 MHz on both clocks with ``scan_en`` and
 ``test_mode`` at 1. ``test_mode`` bypasses the reset synchronizers, so the
 tester controls both resets directly. ``scan_en`` reaches the 20,940 scan

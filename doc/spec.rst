@@ -337,8 +337,12 @@ shift   ``clk`` and ``reg_clk``, each 10 ns            ``scan_en`` 1, ``test_mod
 ======  =============================================  ==================================
 
 Full scan uses 16 chains, 0 to 14 on ``clk`` and 15 on ``reg_clk``, balanced
-within each domain and stitched by location after global placement. Every flop
-is a scan flop except the reset synchronizers, which ``test_mode`` bypasses.
+within each domain and stitched by location after global placement. After the
+clock tree each chain is reordered leaf by leaf, from the latest clock arrival
+to the earliest, so that shift links rarely cross between leaves and, on the
+tree stage's estimates, never launch before they capture. In release 1.0,
+stitched by location alone, nine of every ten hold buffers sat on shift links.
+Every flop is a scan flop except the reset synchronizers, which ``test_mode`` bypasses.
 Clock gates take their test enable from ``scan_en``.
 
 SRAM clock branch
@@ -581,6 +585,28 @@ Left of the 900 ps period                      212
 The SRAM clock pins are taken from an early branch of the clock tree, 50 to
 100 ps ahead of the bank's registers. That helps this path and the macro's
 50 ps input hold, and it is not counted above.
+
+The layout's repairs keep margins taken from how far their parasitics stray
+from sign-off's. On release 1.0's final layout we set the placement and
+global-route estimates against sign-off's extraction, endpoint by endpoint
+(``make estimate-error``, run ``estimate_error`` in
+``runs/timing_correlation.rst``). Over the 300 worst setup endpoints at SS
+the placement estimates were 10 ps pessimistic on average and 18 ps
+optimistic at the 97th percentile, and the global-route estimates 6 ps
+pessimistic and 21 ps optimistic, the tail on the long wires from the banks
+to the hub. Hold at FF was within 3.3 ps for 97% of the 300 worst endpoints.
+The routed stages are timed on an extraction that equals sign-off's, so the
+ECO needs no allowance for error beyond the layout it changes.
+
+=============================  ============  ===========  ==============================================
+Stage                          Setup margin  Hold margin  Why
+=============================  ============  ===========  ==============================================
+placement and clock tree       0 ps          3 ps         the layout tool keeps about 1% of the period
+global routes                  10 ps         3 ps         half of the optimistic tail, the ECO the rest
+ECO on the routed design       18 ps         3 ps         the 15 ps goal, 3 ps for the ECO's own change
+=============================  ============  ===========  ==============================================
+
+Hold repair pads no end that already meets its margin.
 
 .. list-table::
    :header-rows: 1

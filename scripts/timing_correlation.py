@@ -137,6 +137,8 @@ def report(arguments, results):
         title,
         "=" * len(title),
         "",
+        "Written by scripts/timing_correlation.py (make timing-correlation).",
+        "",
         f"Layout: sha256 {sha256(layout)} of the DEF that sign-off read",
         f"Sign-off run: {run}",
         f"Flow slacks: {arguments.flow_tsv}",
