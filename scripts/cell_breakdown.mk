@@ -30,12 +30,15 @@ check-cell-breakdown-bad-input:
 	@cat $(BREAKDOWN_BAD_DIR)/short_count.log
 	@grep -q "^cell_breakdown: FAIL .*declares" $(BREAKDOWN_BAD_DIR)/short_count.log || { \
 	    echo "$@: the short DEF failed for another reason"; exit 1; }
-	sed 's/\<hold20880\>/stray20880/g' $(BREAKDOWN_DEF) > $(BREAKDOWN_BAD_DIR)/stray_name.def
+	@name=$$(awk '/^    - hold[0-9]+ / { print $$2; exit }' $(BREAKDOWN_DEF)); \
+	if [ -z "$$name" ]; then echo "$@: the DEF holds no hold buffer to rename"; exit 1; fi; \
+	echo "renaming $$name to stray$${name#hold}"; \
+	sed "s/\<$$name\>/stray$${name#hold}/g" $(BREAKDOWN_DEF) > $(BREAKDOWN_BAD_DIR)/stray_name.def
 	@if python3 scripts/cell_breakdown.py $(BREAKDOWN_BAD_DIR)/stray_name.def $(BREAKDOWN_NETLIST) \
 	    > $(BREAKDOWN_BAD_DIR)/stray_name.log 2>&1; then \
 	    cat $(BREAKDOWN_BAD_DIR)/stray_name.log; echo "$@: the breakdown passed a cell it cannot place"; exit 1; fi
 	@cat $(BREAKDOWN_BAD_DIR)/stray_name.log
-	@grep -q "^cell_breakdown: FAIL .*stray20880" $(BREAKDOWN_BAD_DIR)/stray_name.log || { \
+	@grep -q "^cell_breakdown: FAIL .*stray[0-9]" $(BREAKDOWN_BAD_DIR)/stray_name.log || { \
 	    echo "$@: the renamed buffer failed for another reason"; exit 1; }
 	rm -f $(BREAKDOWN_BAD_DIR)/*.def
 	@echo "$@: the breakdown failed on all three bad inputs, as it must"
