@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Compares the read-back port slacks with sign-off's flat figures of the same layout."""
-import hashlib
 import json
 import os
 import sys
+
+from digest import sha256
 
 CORNERS = ("SS", "FF")
 FIGURES = [
@@ -80,14 +81,6 @@ def def_counts(path):
             elif len(words) == 3 and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and words[2] == ";":
                 counts[words[0]] = int(words[1])
     return (name, counts.get("COMPONENTS"), counts.get("PINS"), counts.get("NETS", 0) + counts.get("SPECIALNETS", 0))
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def cell(figure):

@@ -2,10 +2,11 @@
 """Flow's endpoint slacks against a sign-off run's, at the worst endpoints."""
 
 import argparse
-import hashlib
 import math
 import sys
 from pathlib import Path
+
+from digest import sha256
 
 HEADER = ["scene", "side", "slack_ps", "endpoint"]
 
@@ -18,14 +19,6 @@ CHECKS = [
 
 class Failure(Exception):
     pass
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def need(path):
