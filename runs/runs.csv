@@ -26,3 +26,7 @@ signoff,16.3,0.0,10.9,0,0,41071,100550,signoff_full-3,2026-12-20
 final,9.9,0.0,12.6,0,0,40979,98649,spare_cells,2026-12-20
 signoff,2.4,0.0,12.0,0,0,40979,98625,signoff_full-4,2026-12-20
 signoff,2.4,0.0,12.0,0,0,40979,98625,release-1.0,2026-12-21
+eco,22.1,0.0,7.0,0,0,,,hold-1,2026-12-21
+final,11.0,0.0,7.9,0,0,40555,92898,hold-2,2026-12-21
+final,43.4,0.0,3.2,0,0,40322,89999,hold-3,2026-12-21
+final,31.8,0.0,3.8,0,0,40223,88374,hold-4,2026-12-21
