@@ -245,11 +245,11 @@ as the block's M9 straps, 2 um wide and 10 um apart for each rail, VSS at
 x = 10 to 230 um and VDD at x = 15 to 235 um. Straps west of x = 120 um run
 the full height, and the others end at the top of the south arm.
 
-On the workload of the whole sign-off run of release 1.0, at the typical corner, the
-block draws 162.8 mW (233 mA), and 141.1 mW of it is counted in the macros.
+On the workload of the whole sign-off run of release 1.1, at the typical corner, the
+block draws 163.2 mW (233 mA), and 141.1 mW of it is counted in the macros.
 That count takes each macro twice, once by its typical Liberty view and once
 by the memory release's figure, which the sign-off configuration adds. With
-the release figures alone the block draws 87.3 mW. The full split and the
+the release figures alone the block draws 87.6 mW. The full split and the
 drop that goes with each figure are in the specification, section Power.
 
 The static drop is analyzed from the chip's bump sites, and the block's
@@ -272,8 +272,8 @@ to 6 um from the bump's centre. ``scripts/bump_sources.py`` writes them into
 the ``[power]`` block of the sign-off configuration, and ``make
 check-bump-sources`` checks them against this plan and the grid's pitch.
 
-With the sign-off power of 162.8 mW the drop at release 1.0 was 1.44% (10.1 mV) on
-VDD and 1.55% (10.9 mV) on VSS, against 2.5%. The worst points lie on the
+With the sign-off power of 163.2 mW the drop at release 1.1 was 1.44% (10.1 mV) on
+VDD and 1.56% (10.9 mV) on VSS, against 2.5%. The worst points lie on the
 macros of banks 7 and 4 in the west arm. A bump that is moved off its strap or
 left out raises the block's drop (``runs/ir_grid.rst`` shows how much the bump
 origin alone moved it). Any drop above the bumps belongs to the chip.
@@ -282,7 +282,7 @@ Floorplan and pins
 ------------------
 
 The block is an L in a bounding box of 240 x 354 um. In the layout of
-release 1.0 it holds 24 macros and 98,625 placed standard cells, 936 of them spare cells
+release 1.1 it holds 24 macros and 88,350 placed standard cells, 936 of them spare cells
 (``make cell-breakdown`` says where they come from). The buffer manager takes
 the northeast notch, 120 x 190 um from (120, 164) to (240, 354) um, and abuts
 the block along the notch's two inner edges: the west arm's east edge
@@ -292,7 +292,7 @@ stand on those two edges within 8 um of the inner corner, so the buffer
 manager's own release pins belong near (120, 164) um.
 
 Pins are placed by side. The table gives the pin centres of the routed layout
-of release 1.0 (the same as before the spare cells were added), in um from the block's lower left corner. West
+of releases 1.0 and 1.1, which place the pins alike, in um from the block's lower left corner. West
 and south pins are 84 nm long, except the four named below that are 192 nm,
 and the notch pins are 192 nm long and stop 96 nm short of the notch edge.
 
@@ -360,7 +360,7 @@ layout stages to the final DEF, netlist and GDS under ``build/flow/``, and
 ``make handoff`` writes the views listed in Hand-off views below. ``make
 signoff`` runs ``make finish`` and then a whole sign-off run on that layout,
 followed by the project's own checks on the routed netlist. The whole run
-uses 8 jobs, takes a little over an hour (69 minutes at release 1.0) and up
+uses 8 jobs, takes under an hour (47 minutes at release 1.1) and up
 to 26 GB of memory, and ends with a SIGNOFF verdict line. Its reports are in
 ``build/signoff/roseburg_swc/``. ``make release`` runs ``make signoff``, a
 second whole run with the release bars into ``build/signoff/release/``, ``make
@@ -440,21 +440,22 @@ arrival of its clock at both corners. The timing models hide that register.
 A top that keeps the budgets must therefore add the arrival at the reference
 pin to each input delay and subtract it from each output delay, the late
 arrival for ``-max`` and the early one for ``-min``. For the layout of
-release 1.0 the SDC names ``g_bank[1].u_bank.g_entry[3].image_q[262]`` for
-``clk`` and ``u_csr.wdata_q[12]`` for ``reg_clk``, and their arrivals were as
-follows, in ps (run record Release 1.0):
+release 1.1 the SDC names ``g_bank[1].u_bank.g_entry[3].image_q[262]`` for
+``clk`` and ``u_csr.address_q[0]`` for ``reg_clk`` (release 1.0 named
+``u_csr.wdata_q[12]`` for ``reg_clk``), and their arrivals were as follows,
+in ps (run record Release 1.1):
 
 ===========  =========  ========  =========  ========
 Clock        SS, early  SS, late  FF, early  FF, late
 ===========  =========  ========  =========  ========
-``clk``      320.4      371.8     198.7      228.8
-``reg_clk``  137.7      160.0     86.6       99.6
+``clk``      321.3      372.8     198.8      229.0
+``reg_clk``  139.6      161.9     87.7       100.7
 ===========  =========  ========  =========  ========
 
 The models are timed with the SDC's 5% derates on cell and net delays. Their
 setup and hold arcs already hold the block's own derates, and their
 clock-to-output arcs hold none, so the SDC's derates bring both to the flat
-figures (within 2 ps at release 1.0). Every output is launched by a flop, so the
+figures (within 1.0 ps at release 1.1). Every output is launched by a flop, so the
 memories' 10% derate never falls on a clock-to-output arc.
 
 ``make handoff-readback SIGNOFF_RUN=build/signoff/NAME`` reads the views back

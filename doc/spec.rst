@@ -487,44 +487,46 @@ every instance by its Liberty view. The macros' views carry power of their own
 configuration adds the memory release's figure to each macro instance on top
 (``[power.macro_mw]`` in the locked limits). Each macro is therefore counted
 twice, once by its view and once by the release. The split below is that of
-the whole sign-off run full-4 on the layout of the flow of commit 5d6794e,
-as ``make power-split`` reads it from the run's power and drop reports (a
+the whole sign-off run full-6 on the layout of release 1.1 (the flow of
+commit c0d9e7d), as ``make power-split`` reads it from the run's power and drop reports (a
 later run is read with ``POWER_RUN=build/signoff/NAME``):
 
 ==================================================  ============
 Part                                                Power (mW)
 ==================================================  ============
-Macros, Liberty views (16 x 3.15, 8 x 3.13)         75.53
+Macros, Liberty views (16 x 3.16, 8 x 3.13)         75.54
 Macros, release figures (16 x 3.5, 8 x 1.2)         65.60
-Standard cells, internal                            14.41
-Standard cells, switching                           7.20
-Standard cells, leakage                             0.11
-Total                                               162.84
-Clock tree, part of the standard cells above        7.11
+Standard cells, internal                            14.52
+Standard cells, switching                           7.30
+Standard cells, leakage                             0.21
+Total                                               163.17
+Clock tree, part of the standard cells above        7.14
 ==================================================  ============
 
 In run full-3, on the layout without spare cells, the macros' Liberty row was
 almost all internal power (71.87 mW), with 3.09 mW of leakage and 0.56 mW of
 switching on the nets that the macros drive. The clock tree row covers the
-tree buffers, the SRAM branch buffers and the clock gates.
+tree buffers, the SRAM branch buffers and the clock gates. Release 1.0's
+layout (run full-4) drew 14.41, 7.20 and 0.11 mW in the standard cells, with
+7.11 mW in the clock tree, and 162.84 mW in all.
 
 The static drop limit is 2.5% per rail, 0.025 x 0.7 V = 17.5 mV on VDD and the
 same on VSS. The block is one level, so the limit is not shared out inside it.
-The drop of full-4 was solved with the total of 162.84 mW, each macro with its
+The drop of full-6 was solved with the total of 163.17 mW, each macro with its
 Liberty power and the release figure added, so the double count is in the
-drop too. It read 1.44% (10.1 mV) on VDD and 1.55% (10.9 mV) on VSS.
+drop too. It read 1.44% (10.1 mV) on VDD and 1.56% (10.9 mV) on VSS.
 
 With the macros at the release figures alone the block would draw 65.60 +
-21.71 = 87.31 mW, and we have not solved the drop for that. The grid is a
+22.03 = 87.63 mW, and we have not solved the drop for that. The grid is a
 linear network fed at ideal points, so the drop at a node is a sum of one
 term for each current. Leaving out the macros' Liberty power scales a
-macro's term by 65.60 / 141.13 = 0.465 and leaves a standard cell's as it is.
+macro's term by 65.60 / 141.14 = 0.465 and leaves a standard cell's as it is.
 We estimate the drop by scaling it with the share of the whole current that
-is left, 87.31 / 162.84 = 0.536, which gives about 0.77% (5.4 mV) on VDD and
-0.83% (5.8 mV) on VSS. This is an estimate. The true figure lies between
-0.465 and 1 times the drop of full-4. The limit is judged on the larger of
+is left, 87.63 / 163.17 = 0.537, which gives about 0.77% (5.4 mV) on VDD and
+0.84% (5.9 mV) on VSS. This is an estimate. The true figure lies between
+0.465 and 1 times the drop of full-6. The limit is judged on the larger of
 the two figures, which is the sign-off one with the double count, so the
-drop of full-4 is the figure of record.
+drop of full-6 is the figure of record.
 
 The grid is sized for the sign-off total, about 230 mA at 0.7 V, most of it
 drawn through the macros' M4 supply pins. It has these layers:

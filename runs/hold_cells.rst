@@ -20,7 +20,7 @@ stage that added it, the scene that asked, the path class and its place.
   the report calls added, run with 8 threads. Its ECO DEF is byte for byte
   release 1.0's, so the breakdown is that of the released layout.
 - ``hold_breakdown-1.1``: the flow of commit c0d9e7d, whose final DEF is the
-  one the whole run ``full-5`` signed off.
+  one the whole run ``full-6`` signed off.
 
 Release 1.0
 -----------

@@ -49,7 +49,7 @@ The flow therefore extracts in a step of its own after the route and after
 the ECO (``flow/extract_stage.tcl``, in OpenROAD). The ECO, its SRAM branch
 trim and the final reports time on that extraction.
 
-On the new layout, the flow's final slack against the whole run ``full-5``
+On the new layout, the flow's final slack against the whole run ``full-6``
 (``runs/timing_correlation_1.1.txt``):
 
 =================  ==========  ==============  =====  =========  =====  ===========
