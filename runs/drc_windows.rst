@@ -1,10 +1,51 @@
-DRC sign-off on release 1.0's layout
+DRC sign-off on the released layouts
 ====================================
 
 The drc check of the sign-off command runs the kit's deck on a sample of
-the die's windows of about 10 x 10 um, drawn from its seed. On the final
-layout of release 1.0 (the same final DEF as the runs ``full-4`` and
-``release-1.0``) we ran the default draw in the whole runs and the check
+the die's windows of about 10 x 10 um, drawn from its seed. A window that no
+seed drew was not checked.
+
+Release 1.1
+-----------
+
+On the final layout of release 1.1 (final DEF sha256 685709cc..., the runs
+``full-6``, ``release-1.1`` and ``release-1.1-bars``) the whole runs used the
+default draw, and the check alone ran with seeds 2 to 8 on another build of
+the same layout, each with its own output folder and 4 cores::
+
+    signoff run signoff/roseburg_swc.toml --only drc --seed N -j 4 --out build/signoff/drc-seedN
+
+Each seed took 33 to 36 minutes by the check's own clock, two or three at a
+time, beside the release. Every run passed (the seed runs print SIGNOFF
+PARTIAL, as ``--only`` leaves the other checks out), and each printed the
+note "the deck ran on 173 of the die's 864 windows; --seed draws others".
+
+=================  =======  ===============================  =============  ===========
+Run                Verdict  Markers outside the stock rules  Stock markers  Stock rules
+=================  =======  ===============================  =============  ===========
+full-6             pass     0                                236,082        17
+release-1.1        pass     0                                236,082        17
+release-1.1-bars   pass     0                                236,082        17
+drc-seed2          pass     0                                234,166        17
+drc-seed3          pass     0                                241,516        17
+drc-seed4          pass     0                                238,429        15
+drc-seed5          pass     0                                240,220        15
+drc-seed6          pass     0                                241,148        17
+drc-seed7          pass     0                                241,572        17
+drc-seed8          pass     0                                228,497        16
+=================  =======  ===============================  =============  ===========
+
+The stock markers lie in rules that stock blocks break too, which the check
+counts but does not judge. Over these runs they fall in 17 rules, one more
+than on release 1.0's layout: ``GATE.ACTIVE.S.4``, with one marker in
+``full-6`` at (93.76, 164.05) um. The
+count per run is read from each run's note and marker list.
+
+Release 1.0
+-----------
+
+On the final layout of release 1.0 (the same final DEF as the runs
+``full-4`` and ``release-1.0``) we ran the default draw in the whole runs and the check
 alone with seeds 2 to 8, each with its own output folder and 6 cores::
 
     signoff run signoff/roseburg_swc.toml --only drc --seed N -j 6 --out build/signoff/drc-seedN
