@@ -13,15 +13,16 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$
 # The final netlist when the flow has reached it, else the placed one
 EQUIV_NETLIST ?= $(firstword $(wildcard $(abspath $(BUILD))/flow/final.v) $(abspath $(BUILD))/flow/place.v)
 
-equiv: $(abspath $(BUILD))/flow/place.def
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+# $(call equiv_run,FOLDER,RTL FILES,NETLIST,SYNTHESIS STAGES FOR HINTS)
+define equiv_run
+	rm -rf $(1)
+	mkdir -p $(1)/in
 	gatesyn ref --top roseburg_swc $(addprefix --lib ,$(EQUIV_LIBS)) \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	    --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(2)
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); head, end, body = text.partition(');'); \
 	    head = re.sub(r',\s*scan_out\b', '', head); body = body.replace('output [15:0] scan_out;', 'wire [15:0] scan_out;', 1); \
-	    open(sys.argv[2], 'w').write(head + end + body)" $(EQUIV_NETLIST) $(EQUIV_DIR)/in/layout.v
-	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
+	    open(sys.argv[2], 'w').write(head + end + body)" $(3) $(1)/in/layout.v
+	cp -r $(4) $(1)/in/stages
 	libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -40,5 +41,9 @@ equiv: $(abspath $(BUILD))/flow/place.def
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
+	  echo "log_file: 'equiv.log'"; } > $(1)/job.yaml
+	cd $(1) && $(EQUIV_TOOL) --config job.yaml
+endef
+
+equiv: $(abspath $(BUILD))/flow/place.def
+	$(call equiv_run,$(EQUIV_DIR),$(RTL_FILES),$(EQUIV_NETLIST),$(FLOW_DIR)/synth/stages)
