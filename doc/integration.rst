@@ -328,10 +328,10 @@ West pins are centred 0.042 um inside the west edge and south pins 0.042 um
 above the south edge, or 0.096 um for the 192 nm ones. ``rst_n`` and the
 three outputs that it gates without a register stand together at the
 southwest corner, because the reset reaches those outputs through gates alone.
-The release pins and those four are placed by hand. The pin placer spreads
-every other pin within its edge, so those places can move between layouts,
-and the LEF of each hand-off is the reference. Signals use M1 to M7, and M8
-and M9 carry only power.
+The pin script places the release pins and those four at fixed locations.
+The pin placer spreads every other pin within its edge, so those places can
+move between layouts, and the LEF of each hand-off is the reference. Signals
+use M1 to M7, and M8 and M9 carry only power.
 
 Typical-only memory views
 -------------------------

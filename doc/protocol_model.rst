@@ -1,7 +1,7 @@
 Roseburg-SWC protocol models
 ============================
 
-We check the engine's protocol with two small Murphi models, apart from the
+The engine's protocol is checked with two small Murphi models, apart from the
 RTL. The message model applies whole requests to one set and
 follows every slot and every sector version through the flush queue, the back
 end, the release port and the buffer manager. The pipeline model runs one bank
@@ -32,7 +32,7 @@ and the buffer manager's per-slot lock holds back any back-end read or reuse
 of a slot until the copy has landed. BYPASS data travels to the back end as
 another event.
 
-We do not model version numbers. Every copy of a sector (a slot, a pending
+Version numbers are not modelled. Every copy of a sector (a slot, a pending
 copy, bypass data in transit, flash) carries the page it belongs to and a bit
 that says whether it is the newest version the host has written. A WRITE
 response clears that bit on every older copy of its sectors. This keeps the
@@ -99,7 +99,7 @@ pipeline   54,219     447,705      2 s       no error
 The message model's run includes the liveness pass, which takes about half of
 its time. The first version of the message model (a flush queue of three, two
 requests in flight, four slots, two copies and two back-end items) was still
-growing past 50 million states after 30 minutes, so we cut it down to the
+growing past 50 million states after 30 minutes, so it was cut down to the
 sizes in the next section.
 
 What the models leave out
@@ -161,9 +161,10 @@ WRITE P with an empty mask misses and takes a way. The way gets valid = dirty
 sector is invalid, so S now has no owner and never comes back. A RECLAIM of an
 empty-mask hand-over entry by an empty-mask WRITE ends the same way. The
 interface's sentence that a WRITE with an empty mask still allocates on a miss
-should change. We propose that a WRITE miss with an empty mask takes no way.
-It answers QUEUED if the page has a queued dirty victim, and BYPASS otherwise,
-and the spare stays with the command processor. The model checks this rule.
+should change. The proposed rule is that a WRITE miss with an empty mask takes
+no way. It answers QUEUED if the page has a queued dirty victim, and BYPASS
+otherwise, and the spare stays with the command processor. The model checks
+this rule.
 
 **Back end reads a slot before the host's data has landed** (message model,
 ``SLOT_LOCK``). WRITE P (sector 0) allocates slot S, and FLUSH P pushes an
@@ -180,10 +181,10 @@ as the second request's image in the write-back buffer, so the fourth is marked
 for forwarding. The SRAM port is free, and it writes back the oldest buffered
 image, which is that one, and drops it from the buffer. At lookup the fourth
 request finds set 0 neither in the lookup register nor in the buffer. The
-newest image is in the SRAM, which it did not read. We propose adding to the
-Pipeline section that the write-back never takes the image of the set at bank
-entry, which stays buffered until that request has used it. The model checks
-this rule.
+newest image is in the SRAM, which it did not read. The proposed addition to
+the Pipeline section is that the write-back never takes the image of the set at
+bank entry, which stays buffered until that request has used it. The model
+checks this rule.
 
 Two more variants confirm that the queue rules are tight. Without pins
 (``PINS``) and with a minimum age of 3 cycles instead of 4, an entry becomes
@@ -198,9 +199,10 @@ The RTL therefore holds a flush entry 7 cycles after its push and keeps a pin
 for 6 cycles after issue, which the specification now states. The model still
 runs with 4 and 3, which covers the queue view but not that rule.
 
-We also checked the RECLAIM rule that sets ``flushed`` only if a FLUSH entry of
-the page is still queued. The back end may already have taken such an entry
-and still be reading the slot. The rule holds anyway, because a RECLAIM always
-leaves a dirty sector (with a non-empty write mask), and only a FLUSH can clean
-it, which sets ``flushed`` again. A variant that carried ``flushed`` on the
-hand-over entry found no error in the full state space, so we dropped it.
+The RECLAIM rule that sets ``flushed`` only if a FLUSH entry of the page is
+still queued was also checked. The back end may already have taken such an
+entry and still be reading the slot. The rule holds anyway, because a RECLAIM
+always leaves a dirty sector (with a non-empty write mask), and only a FLUSH
+can clean it, which sets ``flushed`` again. A variant that carried ``flushed``
+on the hand-over entry found no error in the full state space, so it was
+dropped.

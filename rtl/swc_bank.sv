@@ -1,5 +1,5 @@
-// One bank pipeline. In the bank-entry cycle we match the request's set against
-// the sets in flight and either read the SRAMs or pick the newest image from the
+// One bank pipeline. In the bank-entry cycle the request's set is matched against
+// the sets in flight, and the bank either reads the SRAMs or picks the newest image from the
 // lookup result or the write-back buffer, and in the lookup cycle swc_victim
 // turns that image into the response and the new image. The buffer holds four
 // set images coalesced by set and writes the oldest one back whenever the SRAM
@@ -49,7 +49,7 @@ module swc_bank #(parameter int BANK_ID = 0) (
     } queue_change_t;
 
     // One recorded lookup applied to a page's view. A lookup's push and its
-    // cancel or merge never concern the same page, so we test them side by side
+    // cancel or merge never concern the same page, so they are tested side by side
     // rather than one after the other.
     function automatic queue_view_t apply_change(
         input queue_view_t   view,
@@ -400,7 +400,7 @@ module swc_bank #(parameter int BANK_ID = 0) (
 
     // Ready looks two allocations ahead: the request in entry now and the one
     // that may issue at the coming edge are both taken as new sets. Only when
-    // none may issue do we count on a write-back in the coming cycle.
+    // none may issue is a write-back counted on in the coming cycle.
     logic [ENTRIES-1:0] next_eligible;
     logic               next_write_back;
     logic [2:0]         load;

@@ -1,7 +1,7 @@
 // One request port of the hub. Requests land in a request register with one
 // skid entry behind it, so ready can come from a flop and the port still takes
-// a request in every cycle in which the request register issues. We hash the
-// page on the way in, which keeps the hash off the issue path. An opcode the
+// a request in every cycle in which the request register issues. The page is
+// hashed on the way in, which keeps the hash off the issue path. An opcode the
 // port does not carry leaves at once down a three-stage line that meets the bank
 // responses at the return edge, which keeps every response in request order.
 module swc_port #(

@@ -1,9 +1,9 @@
-// Lookup of one request in one set image, all in one cycle. We compare the tag
-// against the four ways, pick the way that a WRITE miss takes by the replacement
-// steps, and build the new image together with the response, the queue changes
-// and the occupancy events. The request side comes in registered and already
-// corrected, so only the image arrives late and the per-way work runs beside the
-// tag compare.
+// Lookup of one request in one set image, all in one cycle. The tag is compared
+// against the four ways, the way that a WRITE miss takes is picked by the
+// replacement steps, and the unit builds the new image together with the
+// response, the queue changes and the occupancy events. The request side comes
+// in registered and already corrected, so only the image arrives late and the
+// per-way work runs beside the tag compare.
 module swc_victim
     import swc_pkg::*;
 (
@@ -94,8 +94,8 @@ module swc_victim
     logic       handoff_due;
     logic       window_end;
 
-    // The thresholds come in less one, so that we compare the stored counts
-    // and keep the increments off the decision path.
+    // The thresholds come in less one, so that the stored counts are compared
+    // directly, which keeps the increments off the decision path.
     assign state = image.state;
     assign handoff_after_miss = (state.handoff == 4'd15) ? state.handoff : state.handoff + 4'd1;
     assign hot_count_after_miss = (state.hot || state.hot_count == 6'd63) ? state.hot_count : state.hot_count + 6'd1;

@@ -2,10 +2,10 @@ Clock tree and the SRAM branch
 ==============================
 
 The tree builder takes every register of ``clk`` (20,881 sinks behind 168 clock gates) and
-would hang the 24 SRAMs on a macro tree of their own. We take the SRAM clock pins off the
-net before the tree is built, build it of BUFx12f with clock wires estimated on M5, and
-then give each tile one buffer that drives its three SRAM clock pins from a tree net chosen
-by its arrival. The builder reports its own tree as::
+would hang the 24 SRAMs on a macro tree of their own. The flow takes the SRAM clock pins
+off the net before the tree is built, builds it of BUFx12f with clock wires estimated on M5,
+and then gives each tile one buffer that drives its three SRAM clock pins from a tree net
+chosen by its arrival. The builder reports its own tree as::
 
     [INFO CTS-0099]  Sinks 20881
     [INFO CTS-0100]  Leaf buffers 848

@@ -45,8 +45,8 @@ Release 1.0
 -----------
 
 On the final layout of release 1.0 (the same final DEF as the runs
-``full-4`` and ``release-1.0``) we ran the default draw in the whole runs and the check
-alone with seeds 2 to 8, each with its own output folder and 6 cores::
+``full-4`` and ``release-1.0``) the default draw ran in the whole runs and the check
+alone ran with seeds 2 to 8, each with its own output folder and 6 cores::
 
     signoff run signoff/roseburg_swc.toml --only drc --seed N -j 6 --out build/signoff/drc-seedN
 

@@ -1,9 +1,9 @@
 Hand-off views and their read-back
 ==================================
 
-We built the hand-off views of the layout that sign-off run full-3 judged
-(the flow of commit c682087) and read them back in fresh timing sessions, as
-chip integration would. The layout was a copy of ``build/flow`` and
+The hand-off views of the layout that sign-off run full-3 judged (the flow of
+commit c682087) were built and read back in fresh timing sessions, as chip
+integration would. The layout was a copy of ``build/flow`` and
 ``build/platform`` in a build folder of its own, taken before the flow moved
 on, and the run was::
 

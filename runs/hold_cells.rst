@@ -2,9 +2,9 @@ Hold cells at their cause
 =========================
 
 Release 1.0 placed 10,923 hold cells, 863 um2 of buffers, against 75,914
-synthesized cells. We broke them down by what asked for them and fixed the
-three largest causes in the flow. The same RTL, outline, floorplan and limits
-now take 512 hold cells, with hold met at both corners in both modes.
+synthesized cells. They were broken down by what asked for them, and the three
+largest causes were fixed in the flow. The same RTL, outline, floorplan and
+limits now take 512 hold cells, with hold met at both corners in both modes.
 
 What was run
 ------------

@@ -1,9 +1,9 @@
 Mutant run mutants-2
 ====================
 
-Eight mutants survived the bench in the whole sign-off run full-3. We added
-directed checks to three existing runs of the bench and ran the function
-checks again (``signoff run signoff/roseburg_swc.toml --only
+Eight mutants survived the bench in the whole sign-off run full-3. Directed
+checks were added to three existing runs of the bench, and the function
+checks ran again (``signoff run signoff/roseburg_swc.toml --only
 design,bench,mutants -j 4``, output folder ``mutants-2``) on commit 12f40d2.
 The seed is the default one, so the draw is that of full-3, and both lists
 hold the same 54 mutants under the same numbers. The run took 13 minutes.

@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 7485252. We cloned it into an empty folder, linked
-``build`` to an empty folder outside the checkout, and ran::
+Release 1.0 is commit 7485252. It was cloned into an empty folder,
+``build`` was linked to an empty folder outside the checkout, and the run was::
 
     make release THREADS=8
 

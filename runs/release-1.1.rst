@@ -5,8 +5,8 @@ Release 1.1 is commit 7722d07. It is a new layout from the flow, on the RTL,
 outline, floorplan and limits of release 1.0, with the flow timing on
 parasitics that agree with sign-off's, the setup goal of +15 ps, and the
 hold cells cut at their causes (``runs/timing_correlation.rst``,
-``runs/hold_cells.rst``). We cloned the commit into an empty folder, linked
-``build`` to an empty folder outside the checkout, and ran::
+``runs/hold_cells.rst``). The commit was cloned into an empty folder,
+``build`` was linked to an empty folder outside the checkout, and the run was::
 
     make release THREADS=8
 

@@ -3,7 +3,7 @@ First detailed routes: pins at the notch
 
 The first full route reached detailed routing without overflow and with timing met on the
 global routes, and the router closed everything but 39 markers, all at pins that the pin
-script places by hand::
+script places at fixed locations::
 
     [WARNING DRT-9910] 39 violations are left after 21 rounds; this layout does not close.
 

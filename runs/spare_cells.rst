@@ -1,9 +1,9 @@
 Spare cells for metal-only changes
 ==================================
 
-A later fix that changes only the metal needs gates already in the layout. We
-now place 936 spare cells, about 1% of the placed cells, in 36 clusters before
-global placement (``flow/spares.tcl``, settings under "Spare cells" in
+A later fix that changes only the metal needs gates already in the layout. The
+flow now places 936 spare cells, about 1% of the placed cells, in 36 clusters
+before global placement (``flow/spares.tcl``, settings under "Spare cells" in
 ``flow/settings.tcl``). The stage finds the regions from the macros: the hub
 strip under the lowest tile gets a grid of 6 by 2 clusters, and every bank tile
 gets two in its logic channel below the state macro and one in the band of
@@ -77,5 +77,5 @@ RTL still holds with ``scan_en`` low (the spare flops feed only scan inputs).
 
 By sign-off's extraction, setup lost 13.9 ps against the layout without
 spares (runs full-3 and full-4), where the flow's own timer shows 1.6 ps. It
-is still met. We have not traced either loss to a cause. The sign-off figures of this layout are in
+is still met. Neither loss has been traced to a cause. The sign-off figures of this layout are in
 ``runs/signoff_full-4.rst``.

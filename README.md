@@ -198,7 +198,7 @@ Open, and what each rests on:
 | `constraints/` | `func.sdc` and `shift.sdc`, in ps and fF |
 | `flow/` | platform setup and the layout stages, as OpenROAD Tcl |
 | `scripts/` | the project's own checks |
-| `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools in use, with their versions |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off excerpts and the layout picture |
