@@ -185,11 +185,12 @@ reading it. Bits not listed read as 0.
 ===========  =====================  ====  ======  =========================================================
 Address      Name                   Acc   Reset   Fields
 ===========  =====================  ====  ======  =========================================================
-0x000        ``ID``                 RO    --      [31:16] 0x5357, [15:8] bank count (8), [7:0] revision (1)
+0x000        ``ID``                 RO    --      [31:16] 0x5357, [15:8] bank count (8), [7:0] revision (2)
 0x001        ``HANDOFF_THRESHOLD``  RW    4       [3:0] write misses in a window that hand a way over (0: never)
 0x002        ``HOT_THRESHOLD``      RW    12      [5:0] write misses in a window that make a set hot (0: never)
 0x003        ``WINDOW``             RW    32      [7:0] accesses in a window (0 is taken as 256)
 0x004        ``STATUS``             RO    --      [0] sweep done, [12:8] flush entries queued, [20:16] release entries queued
+0x005        ``CONTROL``            RW    0       [0] ``WRITE_THROUGH``: WRITE misses take no way (see Write-through mode)
 0x100+s      ``QUOTA[s]``           RW    8192    [13:0] most ways stream s may own, s = 0 to 15
 0x110+s      ``OCCUPANCY[s]``       RO    0       [13:0] ways owned by stream s
 0x120+s      ``WRITE_HITS[s]``      RO    0       [31:0] WRITE hits of stream s, wrapping
@@ -200,6 +201,42 @@ Address      Name                   Acc   Reset   Fields
 A write to a register takes effect in the core before ``csr_ack`` rises. A
 request issued to the cache after that edge plus two ``clk`` cycles sees the
 new value.
+
+Revision 1 (releases 1.0 and 1.1) has no ``CONTROL`` register: address 0x005
+reads 0 there and a write to it is ignored.
+
+Write-through mode
+------------------
+
+While ``CONTROL.WRITE_THROUGH`` is 1, a WRITE that misses takes no way, as a
+WRITE miss in a set that is hot for its stream does in either mode:
+
+- Where no dirty victim of the page is queued, the WRITE is answered
+  ``BYPASS`` with valid, dirty and slot 0, and its spare slot is not taken.
+- Where the page's dirty victim is queued, the WRITE merges its sectors into
+  that entry and is answered ``QUEUED``, as described under Response word. It
+  never answers ``RECLAIM`` in this mode, since that takes a way.
+- A WRITE that hits merges into its way and answers ``HIT`` as before.
+  READ_CHECK, FLUSH and INVALIDATE are not changed by the mode.
+
+Such a miss touches no way, so the set's replacement (LRU) bits stay as they
+are. Everything else that a WRITE miss counts is counted as in the normal
+mode: the set's hand-over and hot counts advance, its window counts the
+access, and the miss makes the set hot for its stream when the hot count
+reaches ``HOT_THRESHOLD``, with the stream's ways then losing their owner as
+in the normal mode. ``WRITE_MISSES[s]`` counts every such miss (``BYPASS`` and
+``QUEUED``) and ``BYPASSES[s]`` counts those answered ``BYPASS``. No way is
+taken, so ``OCCUPANCY[s]`` does not grow, and a stream's quota makes no
+difference to such a miss.
+
+Turning the mode on or off changes nothing that is already held: pages in
+ways stay there, queued flush and release entries leave as before, and the
+sets' counters and hot state carry on. A page that was bypassed is not
+fetched back when the mode is turned off; its next WRITE miss allocates as
+usual.
+
+``CONTROL`` is 0 after the core reset (``rst_n``) and keeps its value through
+a register-side reset (``reg_rst_n``) alone, as the other registers do.
 
 Where requests meet
 -------------------
@@ -236,6 +273,16 @@ Quota writes and writes in flight
     The quota decision is taken at issue from the occupancy and the stream's
     writes in flight at that cycle. A quota written while writes are in flight
     applies to writes issued after the register write completes.
+
+A ``CONTROL`` write and requests in flight
+    The core performs the write in one ``clk`` cycle, and every bank takes the
+    new value two cycles later. A request issued two ``clk`` cycles after
+    ``csr_ack`` rises sees the new value, as for the other registers. A request
+    issued earlier and still in flight sees either the old or the new value,
+    and the whole request sees one value: its way is chosen in a single cycle,
+    its lookup cycle, and that choice alone reads the mode. A WRITE that has
+    already taken a way keeps it; one that has already bypassed stays
+    bypassed.
 
 Register access during a reset
     During ``rst_n`` or the sweep that follows it, an access waits without

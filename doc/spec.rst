@@ -70,8 +70,8 @@ The pseudo-LRU tree has a root bit ``plru[0]`` and a bit for each pair
 (``plru[1]`` for ways 0 and 1, ``plru[2]`` for ways 2 and 3). The victim is way
 0 or 1 when ``plru[0]`` is 0, and way 2 or 3 otherwise; within the pair the
 bit names the way (0 for the even way). Touching way ``w`` points the root at
-the other pair and the pair bit at the other way of the pair. From the tree we
-derive an order of all four ways: the victim, its pair partner, the way that
+the other pair and the pair bit at the other way of the pair. The tree yields
+an order of all four ways: the victim, its pair partner, the way that
 the other pair's bit names, and its partner. "Least recently used first" means
 the first way in that order that qualifies. Only host requests (WRITE, and
 READ_CHECK hits on the host port) touch the tree.
@@ -94,7 +94,8 @@ that is hot for the writing stream.
 A WRITE that misses counts as a write miss in the set (see Replacement) and
 then looks for a way, in this order:
 
-1. If the set is hot for the stream, or the mask is empty, it takes no way.
+1. If the set is hot for the stream, the mask is empty, or write-through mode
+   is on (``CONTROL.WRITE_THROUGH``), it takes no way.
 2. An invalid way, lowest index first, if the stream may allocate.
 3. The least recently used way, whatever its owner, if the handoff counter has
    reached its threshold and the stream may allocate. The counter clears.
@@ -184,6 +185,8 @@ hot, the hot counter (saturating at 63), before the way is chosen.
   and the missing stream may allocate, the miss takes the set's least recently
   used way, evicts it and owns it, and the counter clears. This is how a
   stream that owns too little gets a way from a stream that does not use it.
+  In write-through mode the counter counts and saturates in the same way, but
+  the miss takes no way and the counter does not clear.
 - Hot set: when the hot counter reaches ``HOT_THRESHOLD`` (not 0), the set
   becomes hot for the stream whose miss reached it. Every way that the stream
   owns loses its ownership (``owned`` clears), so other streams may replace
@@ -374,8 +377,8 @@ of that layout are 59.0 to 95.2 ps and setup is met by +11.5 ps
 Floorplan
 ---------
 
-The block is an L, and the buffer manager takes the northeast notch. We built
-the outline from the macros up, because they are two thirds of what is
+The block is an L, and the buffer manager takes the northeast notch. The
+outline was built from the macros up, because they are two thirds of what is
 placed. At eight banks there are 24 of them:
 
 ===================  =====  ===============  ==========
@@ -394,7 +397,7 @@ layer direction.
 A bank is one tile. Its two 256x128 macros face each other across a logic
 channel of about 24 um, the west one mirrored so that both pin edges face the
 channel, and the bank's 256x32 stands in the channel. The tile is
-2 x 16.72 + 24 = 57.4 um wide, which we round to 58 um, and 84 um of macro
+2 x 16.72 + 24 = 57.4 um wide, rounded to 58 um, and 84 um of macro
 plus an 8 um strip for the bank's entry and return registers at its hub end
 make it 92 um high. A set's 256-bit row thus stays inside one tile, and the
 lookup logic sits between the two pin edges.
@@ -405,7 +408,7 @@ Above the strip a row of four tiles spans the full width, 4 x 58 = 232 um,
 which leaves about 8 um to spare in a 240 um wide box. Two more rows of two
 tiles form the west arm, 2 x 58 = 116 um, so the arm is 120 um wide. The
 south arm is 58 + 92 = 150 um high including the strip, and the whole box is
-150 + 2 x 92 = 334 um, which we round to 340 um. For this outline:
+150 + 2 x 92 = 334 um, rounded to 340 um. For this outline:
 
 - bounding box 240 x 340 = 81,600 um2
 - notch (240 - 120) x (340 - 150) = 120 x 190 = 22,800 um2, 28% of the box
@@ -474,8 +477,8 @@ Power
 -----
 
 The macros draw most of the power. At the memory release's figures they take
-16 x 3.5 + 8 x 1.2 = 56.0 + 9.6 = 65.6 mW. We estimate about 40 mW for the
-logic, so the block draws about 105 mW at the typical corner, which is
+16 x 3.5 + 8 x 1.2 = 56.0 + 9.6 = 65.6 mW. The logic is estimated at about
+40 mW, so the block draws about 105 mW at the typical corner, which is
 105 / 0.7 = 150 mA at 0.7 V. All of these are estimates. The memory views are
 typical-only, and the workload run's activity has since replaced the logic
 figure.
@@ -517,11 +520,11 @@ Liberty power and the release figure added, so the double count is in the
 drop too. It read 1.44% (10.1 mV) on VDD and 1.56% (10.9 mV) on VSS.
 
 With the macros at the release figures alone the block would draw 65.60 +
-22.03 = 87.63 mW, and we have not solved the drop for that. The grid is a
+22.03 = 87.63 mW, and the drop has not been solved for that. The grid is a
 linear network fed at ideal points, so the drop at a node is a sum of one
 term for each current. Leaving out the macros' Liberty power scales a
 macro's term by 65.60 / 141.14 = 0.465 and leaves a standard cell's as it is.
-We estimate the drop by scaling it with the share of the whole current that
+The drop is estimated by scaling it with the share of the whole current that
 is left, 87.63 / 163.17 = 0.537, which gives about 0.77% (5.4 mV) on VDD and
 0.84% (5.9 mV) on VSS. This is an estimate. The true figure lies between
 0.465 and 1 times the drop of full-6. The limit is judged on the larger of
@@ -550,7 +553,7 @@ the M7 tracks, which signal routing can spare (it used 107 mm of M7 before the
 straps). The M2 rails cap each V1 of the rails, so a signal V1 on the next M2
 track keeps the deck's corner spacing.
 
-We analyze the drop from the chip's bump sites, one per rail every 50 um in
+The drop is analyzed from the chip's bump sites, one per rail every 50 um in
 each direction. VDD bumps stand at (25, 20) um plus multiples of 50 um, and VSS
 bumps 25 um off in both directions, so each rail has seven rows over the west
 arm. A bump is left out where its 16 um pad would leave the L, which leaves 23
@@ -589,8 +592,8 @@ The SRAM clock pins are taken from an early branch of the clock tree, 50 to
 50 ps input hold, and it is not counted above.
 
 The layout's repairs keep margins taken from how far their parasitics stray
-from sign-off's. On release 1.0's final layout we set the placement and
-global-route estimates against sign-off's extraction, endpoint by endpoint
+from sign-off's. On release 1.0's final layout the placement and global-route
+estimates were set against sign-off's extraction, endpoint by endpoint
 (``make estimate-error``, run ``estimate_error`` in
 ``runs/timing_correlation.rst``). Over the 300 worst setup endpoints at SS
 the placement estimates were 10 ps pessimistic on average and 18 ps
@@ -650,7 +653,7 @@ Hold repair pads no end that already meets its margin.
      - One sign-off run fits about 110,000 synthesized cells on ASAP7 in one
        level, so the estimate uses 75% of that. Keeping all registers through
        synthesis adds about 5%. If the first synthesis gives more than
-       105,000 cells, we reconsider the single level.
+       105,000 cells, the single level is reconsidered.
    * - Threshold voltage mix
      - SLVT at most 25% of cells
      - LVT is the main flavor. RVT is used where slack allows.
@@ -668,3 +671,70 @@ Hold repair pads no end that already meets its margin.
        two-flop synchronizers, at least two periods of the receiving clock.
        A bound of one core period on the wire and logic of each crossing
        path, in both directions, is therefore enough.
+
+Release 1.2: write-through mode
+-------------------------------
+
+Release 1.2 adds the register ``CONTROL`` at 0x005 with its bit
+``WRITE_THROUGH`` (interface, sections Register port and Write-through mode)
+and raises the revision in ``ID`` to 2. It is the block's first functional
+change after release. It lets the firmware send every new page straight to
+flash, for example while the host streams large sequential writes that would
+otherwise evict useful pages, without losing what is cached or queued. The
+layout is release 1.1's with the metal and via layers alone changed: the
+gates come from the spare cells that release 1.1 placed (section Floorplan).
+
+RTL change of release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- ``swc_pkg``: the configuration record gains ``write_through``.
+- ``swc_csr``: ``write_through`` is a core-domain register, reset by the core
+  reset, written by the write strobe at 0x005 from bit 0 of the held write
+  data, and read at 0x005. ``ID`` reads revision 2.
+- ``swc_bank``: each bank registers the bit twice, as a relay
+  (``write_through_relay_q``) and a copy beside its lookup
+  (``write_through_q``). Neither has a reset, like the bank's registered
+  thresholds. The core reset clears the source, and the sweep after reset
+  outlasts the two cycles that the copy takes. The relay lets the bit cross
+  the die from the hub to the farthest tile (about 400 um) in two legs, each
+  of which fits a cycle on the spare buffers.
+- ``swc_victim``: a WRITE miss takes no way while the bit is set. The bit
+  joins the condition under which a miss in a hot set or with an empty mask
+  takes no way, so every other effect of a miss (counters, hot state,
+  merge into a queued victim, statistics) stays as it is.
+
+Plan of the gates
+^^^^^^^^^^^^^^^^^
+
+The change is made on release 1.1's routed layout by a scripted ECO stage
+(``flow/eco_1_2.tcl``) that uses spare cells only and reroutes only the nets
+that it touches.
+
+- Register, in the hub clusters next to ``u_csr`` (``spare_hub_4_0`` and its
+  neighbours): one spare scan flop holds ``write_through``. The library's
+  scan flop has only an inverted output and no reset, so its data input is
+  built from gates as ``!rst & (strobe ? wdata_q[0] : q)``, where the strobe
+  is the write strobe ANDed with a decode of ``address_q`` equal to 0x005.
+  The decode starts from the address register's outputs.
+- Read data: at the input of the read-data register's bits 0 and 1, the
+  value read at 0x005 is ORed into bit 0, and the revision's bit 0 is taken
+  out and its bit 1 put in at address 0x000, both under the register's own
+  load enable, found in the netlist.
+- Way to the banks: an inverter after the flop drives four spare buffers
+  beside the register, each of which feeds the relays of two neighbouring
+  banks (0 and 1, 2 and 3, 4 and 5, 6 and 7). A bank's relay is the free spare
+  flop nearest the midpoint between the register and the bank's lookup, and
+  an inverter and a buffer beside it feed the bank's copy, the free spare flop
+  nearest the lookup. Every leg is an ordinary single-cycle path, timed at
+  sign-off with no exception. A single leg from the hub to the farthest tile
+  was estimated at about 860 ps of the 900 ps period through spare buffers,
+  which is why the bit takes two cycles.
+- Way choice: in each bank the copy enters the way choice at the term that
+  the netlist computes for an empty mask, which leaves the lookup cycle's
+  late inputs (the SRAM read and the image forwarding) untouched. The net is
+  found by query: the net whose value equals "the lookup's mask is empty"
+  (or its complement) and whose fan-out is the way choice alone. One spare
+  gate (and an inverter where the polarity asks for it) in the nearest
+  cluster ORs the bank's copy into it.
+- Equivalence: the ECO'd netlist is proved equal to the synthesized netlist
+  of the new RTL, and sign-off's rtl check reads the new RTL.
