@@ -6,8 +6,10 @@ cases through it cycle by cycle and recomputing its budgets. Only faults that
 could be shown with a failing case were kept. Each row gives that case, its
 severity, the change that the specification now makes (or why none is made),
 and the run that covers it. Rows R1 to R12 come from the first review, and
-R13 to R18 from a second reading of the revised architecture. No requirement
-was eased to close any of them.
+R13 to R18 from a second reading of the revised architecture. Rows R19 to R25
+concern release 1.2's write-through mode: R19 and R20 come from a review of
+the change and of the plan of its gates before the RTL was written, and R21 to
+R25 are the change's own cases. No requirement was eased to close any of them.
 
 Severity is critical where data or a slot can be lost or given to the wrong
 page, or where the design cannot be built as planned. It is major where a
@@ -239,6 +241,82 @@ FLUSH entry may read it, no dirty sector lost) run in every run.
        ``release_valid`` are gated by the asynchronously asserted reset too.
      - Bench ``+test=reset_core`` (``rst_n`` just before an edge with each valid output
        high). Four-state reset check (``make check-xprop``).
+   * - R19
+     - critical
+     - The write-through bit goes from the register beside ``u_csr`` to each
+       bank's copy in one cycle. To bank 6's copy, about 400 um away, through
+       the spare INVx1 and two spare BUFx2, the estimate at SS was 858 ps of
+       the 900 ps period before derate, setup and uncertainty, and the INVx1
+       drove its 185 um trunk with a 490 ps edge against the 320 ps limit.
+     - Each bank registers the bit twice, in a relay placed about halfway and
+       in a copy beside its lookup, so each leg is about 200 um and is driven
+       by a spare buffer. The bit reaches the banks two cycles after the
+       register write, far inside the two cycles after ``csr_ack`` that the
+       interface allows.
+     - ECO record eco-1.2 (timing of the joined paths) and the whole sign-off
+       run of the ECO'd layout (slack and electrical checks).
+   * - R20
+     - minor
+     - With write-through mode on, a WRITE that misses in a set with an
+       invalid way is answered ``BYPASS`` by the interface, but the
+       specification's WRITE steps took the invalid way (``ALLOC``) and its
+       handoff rule took the LRU way. A model written from those steps would
+       flag every write-through miss.
+     - WRITE step 1 and the handoff rule name the mode: the miss takes no
+       way, and the handoff counter counts and saturates without clearing.
+     - Bench ``+test=write_through`` (model built from the specification).
+   * - R21
+     - critical
+     - In write-through mode, WRITE P misses while P's dirty victim is queued
+       for the flush port. Answered ``BYPASS``, the command processor sends
+       the new sectors to flash, and the queued entry, programmed later,
+       overwrites them with the older data.
+     - Such a miss merges its sectors into the queued entry and is answered
+       ``QUEUED``, as in a hot set. It never answers ``RECLAIM``, since that
+       takes a way.
+     - Bench ``+test=write_through`` (victims held queued with
+       ``flush_ready`` low while the mode is on).
+   * - R22
+     - major
+     - ``CONTROL`` is written while WRITEs are in flight on both ports. A
+       request that read the mode at issue and again at lookup could take no
+       way and still count a reclaim, or the reverse.
+     - Each request reads the mode once, in its lookup cycle, where its way
+       is chosen. A request in flight at the change sees the old or the new
+       value as a whole, and one issued two cycles after ``csr_ack`` sees the
+       new value.
+     - Bench ``+test=write_through`` (WRITEs in flight at every change; the
+       model accepts either value for each such request, one value each).
+   * - R23
+     - major
+     - ``rst_n`` arrives while ``CONTROL`` is 1, or during the access that
+       writes it. The banks' relay and copy have no reset, so after the
+       reset a bank could bypass while ``CONTROL`` reads 0.
+     - The core reset clears ``CONTROL``, and the relay and copy follow it
+       within two cycles, well inside the 256-cycle sweep during which no
+       request is taken. An access cut by the reset is performed again after
+       the sweep, as for every register.
+     - Bench ``+test=write_through`` (core reset with the mode on) and
+       ``+test=reset_core``. Four-state reset check of the patched RTL
+       (``make check-xprop-eco``).
+   * - R24
+     - minor
+     - Revision 1 answered 0 at 0x005 as an unmapped address and 1 in
+       ``ID``. Firmware that finds ``CONTROL`` by the revision would take a
+       release 1.1 block for one with the mode.
+     - ``ID`` reads revision 2. Revision 1 is documented as having no
+       ``CONTROL``.
+     - Bench ``+test=errors`` (register map) and ``+test=register_sweep``
+       (``ID`` across resets).
+   * - R25
+     - major
+     - Bits 0 and 1 of the read data take the new register and the new
+       revision at the read-data register's input, the late end of the read
+       mux. With an inverter and a NAND2 on bit 1 the ECO's first layout left
+       18.8 ps of setup at SS on that path, from ``address_q[0]``.
+     - Bit 1 takes one AO22 beside the register instead, and the read-data
+       gates take the spares nearest to it before the rest of the change.
+     - ECO record eco-1.2 (timing of the joined paths).
 
 The budgets were recomputed in the same review and held: the lookup path
 takes about 690 ps of the 900 ps period, a lookup takes 5 of the 6 allowed

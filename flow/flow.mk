@@ -3,7 +3,13 @@
 FLOW_DIR := $(abspath $(BUILD))/flow
 PLATFORM_DIR := $(abspath $(BUILD))/platform/asap7
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-NETLIST := $(FLOW_DIR)/synth/roseburg_swc.v
+# The flow's input is the synthesized netlist and nothing else. A NETLIST on make's
+# command line once restarted the flow from another netlist and overwrote the stages'
+# databases, so it now stops make at once. Checks name their netlist as CHECK_NETLIST.
+ifeq ($(origin NETLIST),command line)
+$(error NETLIST is the flow's input and can't be set; name a netlist to check as CHECK_NETLIST)
+endif
+override NETLIST := $(FLOW_DIR)/synth/roseburg_swc.v
 STAMPS := $(FLOW_DIR)/stamps
 
 FUNC_SDC := $(abspath constraints/func.sdc)
@@ -26,7 +32,7 @@ place: $(FLOW_DIR)/place.def
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.def
 eco: $(FLOW_DIR)/eco.def
-finish: $(FLOW_DIR)/final.gds $(PICTURES)
+finish: $(FLOW_DIR)/final.gds
 handoff: $(HANDOFF_DIR)/roseburg_swc.lef
 
 # A stage depends on a stamp of its inputs' hashes, rewritten only when they change, so it
@@ -153,12 +159,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
 	    || { tail -20 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/merge_gds.log
 
-$(PICTURES) &: $(FLOW_DIR)/final.def flow/picture.tcl flow/picture.py
-	PICTURE_SCENE=$(FLOW_DIR)/picture_scene.txt openroad -no_init -no_splash -exit flow/picture.tcl \
-	    > $(FLOW_DIR)/logs/picture.log 2>&1 \
-	    && klayout -zz -rd scene=$(FLOW_DIR)/picture_scene.txt -rd out_dir=runs -r flow/picture.py \
-	    >> $(FLOW_DIR)/logs/picture.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
 # One endpoint's worst setup path on the final layout, in the flow's timer:
 # make trace-path TRACE_ENDPOINT='pin' [FLOW_DIR=another layout's flow folder]

@@ -19,6 +19,7 @@ outline = []
 macros = []
 pins = []
 cells = []
+marks = []
 with open(scene) as lines:  # noqa: F821 (set by -rd)
     for line in lines:
         kind, *fields = line.split()
@@ -31,6 +32,8 @@ with open(scene) as lines:  # noqa: F821 (set by -rd)
             pins.append((float(fields[1]), float(fields[2])))
         elif kind == "cell":
             cells.append(tuple(float(value) for value in fields))
+        elif kind == "mark":
+            marks.append((float(fields[0]), float(fields[1])))
         else:
             fail(f"unknown line in {scene}: {line.strip()}")  # noqa: F821
 if len(outline) < 4 or not macros or not pins or not cells:
@@ -101,6 +104,7 @@ def draw(width, path, bin_size, window, pin_pixels, label_pixels):
     label = layer(0xFFFFFF)
     edge = layer(0x000000, 0x000000, 2, hollow=True)
     markers = {normal: layer(color) for normal, color in side_colors.items()}
+    marked = layer(0x00C8FF, 0x000000, 1)
 
     top.shapes(core).insert(die)
     top.shapes(edge).insert(die)
@@ -166,13 +170,18 @@ def draw(width, path, bin_size, window, pin_pixels, label_pixels):
             box = pya.DBox(x - half, y, x + half, y + outward_y * length)
         top.shapes(markers[outward_x, outward_y]).insert(box)
 
+    # Marked cells, as squares of a fixed size in pixels
+    half_mark = max(1.5, pin_pixels / 3) / scale
+    for x, y in marks:
+        top.shapes(marked).insert(pya.DBox(x - half_mark, y - half_mark, x + half_mark, y + half_mark))
+
     view.select_cell(top.cell_index(), index)
     view.max_hier()
     corner = die_box.p1 - pya.DVector(margin, margin) / scale
     target = pya.DBox(corner, corner + pya.DVector(width, height) / scale)
     view.save_image_with_options(path, width, height, 0, 3, 0, target, False)
     print(f"picture: {path}, {width} x {height} px, {len(rooms)} bins of {bin_size} um, "
-          f"{len(labelled)} of {len(macros)} macros labelled, {len(pin_sides)} pins")
+          f"{len(labelled)} of {len(macros)} macros labelled, {len(pin_sides)} pins, {len(marks)} marked cells")
 
 
 # Bins are whole numbers of rows (0.27 um)

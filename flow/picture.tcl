@@ -62,5 +62,23 @@ foreach bterm [$block getBTerms] {
         [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]]
     incr pin_count
 }
+# Cells to mark, such as the spares that an ECO used: PICTURE_MARKS names a file with
+# one instance name a line
+set mark_count 0
+if {[info exists ::env(PICTURE_MARKS)] && $::env(PICTURE_MARKS) ne ""} {
+    set marks [open $::env(PICTURE_MARKS)]
+    foreach name [split [read $marks] \n] {
+        if {$name eq ""} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "picture: no instance $name to mark"
+        }
+        set box [$inst getBBox]
+        puts $scene [format "mark %.3f %.3f" [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}] \
+            [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]]
+        incr mark_count
+    }
+    close $marks
+}
 close $scene
-puts "picture: $macro_count macros, $cell_count cells, $pin_count signal pins"
+puts "picture: $macro_count macros, $cell_count cells, $pin_count signal pins, $mark_count marked cells"

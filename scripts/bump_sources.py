@@ -95,7 +95,7 @@ def render(block):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--config", default="signoff/roseburg_swc.toml")
+    parser.add_argument("--config", default="signoff/roseburg_swc.common.toml")
     parser.add_argument("--check", action="store_true", help="fail if the configuration differs")
     args = parser.parse_args()
 

@@ -10,8 +10,8 @@ check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(abspath $(CHECK_DEF)) $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
 
 # Every netlist and GDS that the build holds; a final GDS is checked once the flow writes one
-check-withdrawn: $(NETLIST) $(CHECK_DEF)
-	python3 scripts/check_withdrawn.py $(NETLIST) $(CHECK_DEF) $(wildcard $(FLOW_DIR)/*.gds)
+check-withdrawn: $(or $(CHECK_NETLIST),$(NETLIST)) $(CHECK_DEF)
+	python3 scripts/check_withdrawn.py $(or $(CHECK_NETLIST),$(NETLIST)) $(CHECK_DEF) $(wildcard $(FLOW_DIR)/*.gds)
 
 # Feed points of the drop analysis against the bump plan and the grid's pitch
 check-bump-sources:
@@ -26,8 +26,8 @@ check-bad-inputs: $(PLATFORM_DIR)/memories.txt
 	    echo "check-bad-inputs: check_withdrawn passed a withdrawn macro"; exit 1; fi
 	@if CHECK_DEF=$(abspath tests/cases/floorplan/bad_place.def) $(LAYOUT_VIEWER) scripts/check_floorplan.tcl; then \
 	    echo "check-bad-inputs: check_floorplan passed a bad floorplan"; exit 1; fi
-	sed 's/\["M9", 25.00, 20.00\]/["M9", 27.00, 20.00]/' signoff/roseburg_swc.toml > $(CHECK_DIR)/moved_bump.toml
-	@if cmp -s signoff/roseburg_swc.toml $(CHECK_DIR)/moved_bump.toml; then \
+	sed 's/\["M9", 25.00, 20.00\]/["M9", 27.00, 20.00]/' signoff/roseburg_swc.common.toml > $(CHECK_DIR)/moved_bump.toml
+	@if cmp -s signoff/roseburg_swc.common.toml $(CHECK_DIR)/moved_bump.toml; then \
 	    echo "check-bad-inputs: the moved feed point was not written"; exit 1; fi
 	@if python3 scripts/bump_sources.py --check --config $(CHECK_DIR)/moved_bump.toml; then \
 	    echo "check-bad-inputs: bump_sources passed a moved feed point"; exit 1; fi

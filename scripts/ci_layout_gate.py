@@ -7,6 +7,7 @@ import sys
 root = pathlib.Path(__file__).resolve().parent.parent
 reports = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else root / "build" / "flow" / "reports"
 pending_file = pathlib.Path(sys.argv[2]) if len(sys.argv) > 2 else root / "signoff" / "pending"
+router_report = sys.argv[3] if len(sys.argv) > 3 else "route_drc.rpt"
 
 # open items
 pending = set()
@@ -61,14 +62,14 @@ for name in slack_names:
         passes.append(f"{kind} {mode} {corner}: {metrics[name]} ps")
 
 # router markers
-drc = reports / "route_drc.rpt"
+drc = reports / router_report
 if not drc.exists():
-    failures.append("route_drc.rpt: missing, so the router's markers were not checked")
+    failures.append(f"{router_report}: missing, so the router's markers were not checked")
 else:
     text = drc.read_text()
     markers = sum(1 for line in text.splitlines() if line.startswith("violation type"))
     if text.strip() and not markers:
-        failures.append("route_drc.rpt: has text but no marker could be read from it")
+        failures.append(f"{router_report}: has text but no marker could be read from it")
     elif markers and not listed("roseburg_swc:routing"):
         failures.append(f"{markers} router markers")
     else:

@@ -15,9 +15,8 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
 
-# Scan shift simulation. NETLIST given on the command line picks the netlist to shift,
-# such as the routed one.
-SCAN_NETLIST ?= $(if $(filter command line,$(origin NETLIST)),$(abspath $(NETLIST)),$(OWN_FLOW)/place.v)
+# Scan shift simulation of CHECK_NETLIST, such as the routed one, else the placed netlist
+SCAN_NETLIST ?= $(if $(CHECK_NETLIST),$(abspath $(CHECK_NETLIST)),$(OWN_FLOW)/place.v)
 SCAN_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 SCAN_MODELS = $(OWN_DIR)/scan/cells.v tests/scan/scan_tb.sv $(wildcard model/*.sv)
