@@ -5,7 +5,8 @@
 # A layer differs where a cell of that name holds other shapes on it in the two files, or
 # where the top cell's own shapes on it differ, or where the top cell places a cell that
 # draws on it elsewhere, more often or less. Placements are compared as (cell, transform)
-# pairs, so a layer drawn only inside unchanged, unmoved cells reads as unchanged.
+# pairs, arrays expanded, so a layer drawn only inside unchanged, unmoved cells reads as
+# unchanged.
 import collections
 import hashlib
 import re
@@ -46,10 +47,16 @@ def describe(layout):
     for cell in layout.each_cell():
         cells[cell.name] = {key: shape_digest(layout, cell, index) for key, index in layers.items()}
     placements = collections.Counter()
+    # arrays are expanded, since a writer may pack the same placements into arrays or not
     for instance in top.each_inst():
         array = instance.cell_inst
         name = layout.cell(array.cell_index).name
-        placements[(name, str(array))] += 1
+        if array.is_complex():
+            for transform in array.each_cplx_trans():
+                placements[(name, str(transform))] += 1
+        else:
+            for transform in array.each_trans():
+                placements[(name, str(transform))] += 1
     # layers on which each cell draws, through its own children too
     drawn = {}
     for cell in layout.each_cell():

@@ -47,11 +47,11 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.sha
 	@$(SYNTH_SUMMARY) $(ECO_DIR)/logs/synth.log
 
 # The nets that the change joins, found in release 1.1's netlist
-$(ECO_STAMPS)/joins.sha: $(ECO_DIR)/base.checked $(FLOW_DIR)/final.v eco/find_joins.py FORCE
+$(ECO_STAMPS)/joins.sha: $(ECO_DIR)/base.checked $(FLOW_DIR)/final.v $(ECO_NETLIST) eco/find_joins.py FORCE
 	$(content_stamp)
 $(ECO_DIR)/joins.tcl: $(ECO_STAMPS)/joins.sha
 	@mkdir -p $(ECO_DIR)/logs
-	python3 eco/find_joins.py $(FLOW_DIR)/final.v $(PLATFORM_DIR)/lib/NLDM $@.partial > $(ECO_DIR)/logs/joins.log 2>&1 \
+	python3 eco/find_joins.py $(FLOW_DIR)/final.v $(PLATFORM_DIR)/lib/NLDM $@.partial $(ECO_NETLIST) > $(ECO_DIR)/logs/joins.log 2>&1 \
 	    || { cat $(ECO_DIR)/logs/joins.log; exit 1; }
 	@mv $@.partial $@
 	@cat $(ECO_DIR)/logs/joins.log
@@ -128,7 +128,7 @@ bench-eco-build: $(ECO_SRC)/applied
 # Layout pictures of release 1.2, with the spare cells that the ECO used marked
 eco-finish: $(PICTURES)
 $(PICTURES) &: $(ECO_DIR)/final.def flow/picture.tcl flow/picture.py
-	@cut -f2 $(ECO_DIR)/reports/eco_spares.txt | tail -n +2 > $(ECO_DIR)/reports/eco_spares_used.txt
+	@cut -f6 $(ECO_DIR)/reports/eco_spares.txt | tail -n +2 > $(ECO_DIR)/reports/eco_spares_used.txt
 	FLOW_DIR=$(ECO_DIR) PICTURE_SCENE=$(ECO_DIR)/picture_scene.txt PICTURE_MARKS=$(ECO_DIR)/reports/eco_spares_used.txt \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1 \
 	    && klayout -zz -rd scene=$(ECO_DIR)/picture_scene.txt -rd out_dir=runs -r flow/picture.py \
@@ -158,3 +158,32 @@ $(ECO_DIR)/reports/joined_after.tsv: $(ECO_DIR)/final.def $(ECO_DIR)/reports/joi
 	    JOINED_SPARES=$(ECO_DIR)/reports/eco_spares.txt JOINED_REPORT=$@ FLOW_SCRIPTS=$(abspath flow) \
 	    $(PNR_RUN) eco/joined_paths.tcl > $(ECO_DIR)/logs/joined_after.log 2>&1 || { tail -20 $(ECO_DIR)/logs/joined_after.log; exit 1; }
 	@cat $(ECO_DIR)/reports/joined_before.tsv $@
+
+# The ECO's own checks on bad inputs: a DEF one character away from release 1.1's must
+# fail the start check, and a GDS with one box added on M3 must read as M3 changed alone
+.PHONY: check-eco-bad-inputs
+check-eco-bad-inputs: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)/bad_inputs
+	sed '1s/$$/ /' $(FLOW_DIR)/final.def > $(ECO_DIR)/bad_inputs/final.def
+	@if echo "$(RELEASE_1_1_DEF_SHA256)  $(ECO_DIR)/bad_inputs/final.def" | sha256sum -c --status; then \
+	    echo "check-eco-bad-inputs: the start check passed a changed DEF"; exit 1; fi
+	klayout -zz -rd source=$(FLOW_DIR)/final.gds -rd target=$(ECO_DIR)/bad_inputs/added.gds -rd layer=30 \
+	    -r tests/cases/eco/add_shape.py
+	klayout -zz -rd before=$(FLOW_DIR)/final.gds -rd after=$(ECO_DIR)/bad_inputs/added.gds \
+	    -rd names=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$(ECO_DIR)/bad_inputs/masks.tsv -r eco/compare_gds.py
+	@changed=$$(awk -F'\t' '$$4 == "yes" {print $$3}' $(ECO_DIR)/bad_inputs/masks.tsv | tr '\n' ','); \
+	if [ "$$changed" != "M3 drawing," ]; then \
+	    echo "check-eco-bad-inputs: the mask comparison read '$$changed' for one box on M3"; exit 1; fi
+	@echo "check-eco-bad-inputs: the start check and the mask comparison failed on their bad inputs, as they must"
+
+# The same on a sign-off run's extraction of the ECO'd layout, with the worst setup and hold
+# paths through the new logic in full: make eco-joined-signoff SIGNOFF_RUN=build/signoff/NAME
+.PHONY: eco-joined-signoff
+eco-joined-signoff: $(ECO_DIR)/reports/joined_before.tsv
+	@test -n "$(SIGNOFF_RUN)" || { echo "name the sign-off run of the ECO'd layout, as SIGNOFF_RUN=build/signoff/NAME"; exit 1; }
+	@test -f $(SIGNOFF_RUN)/parasitics/SS.spef || { echo "no parasitics in $(SIGNOFF_RUN)"; exit 1; }
+	FLOW_DIR=$(ECO_DIR) JOINED_STAGE=final JOINED_SPEF=$(abspath $(SIGNOFF_RUN))/parasitics/SS.spef \
+	    JOINED_PINS_IN=$(ECO_DIR)/reports/joined_pins.txt JOINED_SPARES=$(ECO_DIR)/reports/eco_spares.txt \
+	    JOINED_REPORT=$(ECO_DIR)/reports/joined_signoff.tsv FLOW_SCRIPTS=$(abspath flow) \
+	    $(PNR_RUN) eco/joined_paths.tcl > $(ECO_DIR)/logs/joined_signoff.log 2>&1 || { tail -20 $(ECO_DIR)/logs/joined_signoff.log; exit 1; }
+	@cat $(ECO_DIR)/reports/joined_signoff.tsv

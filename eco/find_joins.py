@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Find the nets of a routed netlist that the write-through ECO joins.
 
-usage: find_joins.py NETLIST LIB_DIR OUT.tcl
+usage: find_joins.py NETLIST LIB_DIR OUT.tcl NEW_NETLIST
 
 Every register output, macro output and input port gets random words, every
 combinational cell is evaluated from its Liberty function, and each net's
@@ -10,6 +10,10 @@ registers. A net whose signature equals the function (or its complement) is
 taken; among several, the one with the fewest loads. The result is written as
 Tcl for the ECO stage. A wanted function that no net carries, or a cell whose
 function cannot be read, stops the script.
+
+The synthesized netlist of the patched RTL (NEW_NETLIST) gives the names of the
+new registers, which the spare flops that hold them take, so that equivalence
+pairs them by name.
 """
 
 import gzip
@@ -87,7 +91,7 @@ def read_netlist(path):
 
 
 def main():
-    netlist, lib_dir, out_path = sys.argv[1:4]
+    netlist, lib_dir, out_path, new_netlist = sys.argv[1:5]
     functions, sequential = read_functions(lib_dir)
     instances, assigns, inputs = read_netlist(netlist)
 
@@ -260,6 +264,20 @@ def main():
             sys.exit('find_joins: no net or pair of nets carries bank %d mask empty' % bank)
         lines.append('dict set joins %s [list pair {%s} {%s} {%s} %s %s]' % ((key,) + pair))
         report.append('%-18s pair %s %s into %s %s/%s' % ((key,) + pair))
+
+    # Names of the new registers in the patched RTL's synthesis. The mode is the top bit of
+    # the 19-bit configuration record.
+    new_text = open(new_netlist).read()
+    stems = {'control': 'u_csr.cfg[18]'}
+    for bank in range(8):
+        stems['bank%d_relay' % bank] = 'g_bank[%d].u_bank.write_through_relay_q' % bank
+        stems['bank%d_copy' % bank] = 'g_bank[%d].u_bank.write_through_q' % bank
+    for key, stem in stems.items():
+        found = sorted(set(re.findall(r'\\(' + re.escape(stem) + r'\$\S*)\s', new_text)))
+        if len(found) != 1:
+            sys.exit('find_joins: %d registers named %s in %s' % (len(found), stem, new_netlist))
+        lines.append('dict set register_names %s {%s}' % (key, found[0]))
+        report.append('%-18s register  %s' % (key, found[0]))
 
     with open(out_path, 'w') as out:
         out.write('\n'.join(lines) + '\n')

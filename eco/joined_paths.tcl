@@ -51,9 +51,9 @@ if {[info exists ::env(JOINED_SPARES)]} {
     set spares [open $::env(JOINED_SPARES)]
     gets $spares
     while {[gets $spares line] >= 0} {
-        lassign [split $line \t] kind instance cluster
+        lassign [split $line \t] kind spare cluster net distance instance
         if {$kind eq "flop"} {
-            lappend pins new_flop_$instance $instance/D
+            lappend pins new_flop_$spare $instance/D
         }
     }
     close $spares
@@ -81,9 +81,10 @@ foreach {label name} $pins {
 }
 close $out
 
-# The worst setup path through the new logic, in full
-set new_pins [lmap {label name} $pins { if {[string match new_* $label]} { get_pins $name } else continue }]
-if {[llength $new_pins]} {
+# After the ECO every pin above is driven by the new logic or is a new flop's input, so
+# the worst paths through any of them, in full, are the worst through the change
+if {[info exists ::env(JOINED_SPARES)]} {
+    set new_pins [lmap {label name} $pins { get_pins $name }]
     report_checks -scene func_slow -path_delay max -through $new_pins -fields {slew cap} -digits 1 \
         > $::env(JOINED_REPORT).setup_path.txt
     report_checks -scene func_fast -path_delay min -through $new_pins -digits 1 \

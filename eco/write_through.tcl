@@ -197,6 +197,7 @@ rewire [$control_flop findITerm D] $next
 
 # Each bank's copy sits next to the cell where its mask-empty term enters the way choice
 set relays {}
+set copies {}
 foreach bank {0 1 2 3 4 5 6 7} {
     set entry [dict get $joins bank${bank}_mask_empty]
     if {[lindex $entry 0] eq "single"} {
@@ -213,6 +214,7 @@ foreach bank {0 1 2 3 4 5 6 7} {
     set relay_out [spare_gate buffer $midpoint [list A $relay_inverted] eco_wt_bank${bank}_leg]
     set copy_n [spare_gate flop $point {} ""]
     set copy [$block findInst [lindex [lindex $used end] 1]]
+    dict set copies $bank $copy
     rewire [$copy findITerm D] $relay_out
 
     # OR the copy into the term, or AND its complement into the inverted term
@@ -243,11 +245,30 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
     }
 }
 
+# The flops take the names of the registers that they hold in the patched RTL's
+# synthesis, so that equivalence pairs them by name
+set renamed [dict create]
+proc rename_flop {inst key} {
+    global register_names renamed
+    set name [dict get $register_names $key]
+    dict set renamed [$inst getName] $name
+    if {![$inst rename $name]} {
+        error "eco: could not rename [$inst getName] to $name"
+    }
+}
+rename_flop $control_flop control
+foreach bank {0 1 2 3 4 5 6 7} {
+    rename_flop [dict get $relays $bank] bank${bank}_relay
+    rename_flop [dict get $copies $bank] bank${bank}_copy
+}
+
 # Spares used and left
 set log [open $reports/eco_spares.txt w]
-puts $log "kind\tinstance\tcluster\tnet\tdistance_um"
+puts $log "kind\tspare\tcluster\tnet\tdistance_um\tinstance"
 foreach entry $used {
-    puts $log [join $entry \t]
+    set spare [lindex $entry 1]
+    set final [expr {[dict exists $renamed $spare] ? [dict get $renamed $spare] : $spare}]
+    puts $log [join [concat $entry [list $final]] \t]
 }
 close $log
 set left [dict create]
