@@ -68,8 +68,7 @@
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=write_through"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

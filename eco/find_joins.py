@@ -7,7 +7,9 @@ Every register output, macro output and input port gets random words, every
 combinational cell is evaluated from its Liberty function, and each net's
 signature is compared with the signature of a wanted function of named
 registers. A net whose signature equals the function (or its complement) is
-taken; among several, the one with the fewest loads. The result is written as
+a candidate; each candidate is then proved over every combination of the
+sources that the function reads, and among those proved the one with the fewest
+loads is taken. The result is written as
 Tcl for the ECO stage. A wanted function that no net carries, or a cell whose
 function cannot be read, stops the script.
 
@@ -135,6 +137,7 @@ def main():
 
     # Evaluate in topological order
     compiled = {}
+    order = []
     pending = combinational
     while pending:
         left = []
@@ -144,6 +147,7 @@ def main():
                 left.append((master, name, pins))
                 continue
             v = {pin: value[net] for pin, net in pins.items() if pin not in functions[master]}
+            order.append((master, name, pins))
             for pin, function in functions[master].items():
                 key = (master, pin)
                 if key not in compiled:
@@ -157,6 +161,25 @@ def main():
     for target, source in assigns:
         if source in value:
             value[target] = value[source]
+
+    driver_cell = {}
+    for cell in order:
+        master, name, pins = cell
+        for pin, net in pins.items():
+            if pin in functions[master]:
+                driver_cell[net] = cell
+    position = {cell[1]: index for index, cell in enumerate(order)}
+
+    # A register's output net, and whether it carries the complement
+    def register_net(name):
+        for pin, invert in (('QN', True), ('Q', False)):
+            if (name, pin) in register_output:
+                return register_output[name, pin], invert
+        candidates = [key for key in register_output if key[0].startswith(name + '$') or key[0] == name]
+        if len(candidates) != 1:
+            sys.exit('find_joins: register %s matches %d instances' % (name, len(candidates)))
+        instance, pin = candidates[0]
+        return register_output[instance, pin], pin == 'QN'
 
     # Register values by name (true polarity)
     def register(name):
@@ -204,45 +227,119 @@ def main():
         found.sort()
         return found
 
+    # A candidate found by its signature is proved: its cone must reach only the sources that
+    # the wanted function reads, and over every combination of them (at most 12) it must
+    # give the function or its complement.
+    bit_index = np.arange(WORDS * 64, dtype=np.int64)
+
+    def exhaustive(index):
+        bits = ((bit_index >> index) & 1).astype(np.uint64).reshape(WORDS, 64)
+        return (bits << np.arange(64, dtype=np.uint64)).sum(axis=1, dtype=np.uint64)
+
+    class Exhaustive:
+        def __init__(self):
+            self.sources = {}
+
+        def word(self, net, invert):
+            if net not in self.sources:
+                if len(self.sources) == 12:
+                    sys.exit('find_joins: a wanted function reads more than 12 sources')
+                self.sources[net] = exhaustive(len(self.sources))
+            return ~self.sources[net] if invert else self.sources[net]
+
+        def register(self, name):
+            return self.word(*register_net(name))
+
+        def input(self, name):
+            return self.word(name, False)
+
+    class Random:
+        @staticmethod
+        def register(name):
+            return register(name)
+
+        @staticmethod
+        def input(name):
+            return value[name]
+
+    def proved(net, sense, wanted):
+        source = Exhaustive()
+        target = wanted(source)
+        cone, reached, todo, seen = [], set(), [net], set()
+        while todo:
+            item = todo.pop()
+            if item in seen:
+                continue
+            seen.add(item)
+            if item in driver_cell:
+                cell = driver_cell[item]
+                cone.append(cell)
+                master = cell[0]
+                todo += [pin_net for pin, pin_net in cell[2].items() if pin not in functions[master]]
+                if len(cone) > 20000:
+                    return False
+            else:
+                reached.add(item)
+        if not reached <= set(source.sources):
+            return False
+        levels = dict(source.sources)
+        for master, name, pins in sorted(cone, key=lambda cell: position[cell[1]]):
+            v = {pin: levels[pin_net] for pin, pin_net in pins.items() if pin not in functions[master]}
+            for pin, function in functions[master].items():
+                if pin in pins:
+                    levels[pins[pin]] = eval(compiled[(master, pin)], {'v': v, 'ONES': ones, 'ZEROS': zeros})
+        result = levels[net] if sense == 'true' else ~levels[net]
+        return bool(np.array_equal(result, target))
+
     lines = ['# Nets that the write-through ECO joins, found by find_joins.py from the routed netlist']
     report = []
 
-    def take(key, label, word, polarity=None, every=False):
-        found = find(label, word)
-        if polarity:
-            found = [entry for entry in found if entry[2] == polarity]
-            if not found:
-                sys.exit('find_joins: no %s net carries %s' % (polarity, label))
-        count, net, sense = found[0]
+    def take(key, label, wanted, polarity=None, every=False):
+        found = [entry for entry in find(label, wanted(Random)) if polarity in (None, entry[2])]
+        good = [entry for entry in found if proved(entry[1], entry[2], wanted)]
+        if not good:
+            sys.exit('find_joins: %d nets match %s on random values, and none is proved' % (len(found), label))
+        count, net, sense = good[0]
         if every:
-            nets = ' '.join('{%s}' % entry[1] for entry in found)
+            nets = ' '.join('{%s}' % entry[1] for entry in good)
             lines.append('dict set joins %s [list %s {%s}]' % (key, sense, nets))
         else:
             lines.append('dict set joins %s [list %s {%s}]' % (key, sense, net))
-        report.append('%-18s %-9s %3d loads  %s  (%d candidates)' % (key, sense, count, net, len(found)))
+        report.append('%-18s %-9s %3d loads  %s  (%d of %d proved)' % (key, sense, count, net, len(good), len(found)))
 
     # Register side of the change
-    address = [register('u_csr.address_q[%d]' % bit) for bit in range(10)]
-    low_zero = all_of([~address[bit] for bit in range(3, 10)])
-    write_q = register('u_csr.write_q')
-    perform = register('u_csr.u_request_sync.q') & ~register('u_csr.core_ack_q') & register('sweep_done')
-    take('address_low_zero', 'address_q[9:3] == 0', low_zero)
-    take('address_0', 'address_q[0]', address[0])
-    take('address_1', 'address_q[1]', address[1])
-    take('address_2', 'address_q[2]', address[2])
-    take('write_strobe', 'perform && write_q', perform & write_q)
-    take('read_load', 'perform && !write_q', perform & ~write_q)
-    take('write_data_0', 'wdata_q[0]', register('u_csr.wdata_q[0]'))
-    test_mode = value['test_mode']
-    core_reset = (test_mode & ~value['rst_n']) | (~test_mode & register('u_core_reset.stages[1]'))
+    def address(source, bit):
+        return source.register('u_csr.address_q[%d]' % bit)
+
+    def perform(source):
+        return (source.register('u_csr.u_request_sync.q') & ~source.register('u_csr.core_ack_q')
+                & source.register('sweep_done'))
+
+    take('address_low_zero', 'address_q[9:3] == 0', lambda source: all_of([~address(source, bit) for bit in range(3, 10)]))
+    take('address_0', 'address_q[0]', lambda source: address(source, 0))
+    take('address_1', 'address_q[1]', lambda source: address(source, 1))
+    take('address_2', 'address_q[2]', lambda source: address(source, 2))
+    take('write_strobe', 'perform && write_q', lambda source: perform(source) & source.register('u_csr.write_q'))
+    take('read_load', 'perform && !write_q', lambda source: perform(source) & ~source.register('u_csr.write_q'))
+    take('write_data_0', 'wdata_q[0]', lambda source: source.register('u_csr.wdata_q[0]'))
+
+    def core_reset(source):
+        test_mode = source.input('test_mode')
+        return (test_mode & ~source.input('rst_n')) | (~test_mode & source.register('u_core_reset.stages[1]'))
+
     take('core_reset', 'core reset', core_reset, polarity='true', every=True)
 
     # Bank side: an empty mask of the lookup request, as one net, or as two nets (each
-    # for one half of the mask) that the same cell ANDs
+    # for one part of the mask) that the same cell ANDs
     for bank in range(8):
         key = 'bank%d_mask_empty' % bank
-        mask = [register('g_bank[%d].u_bank.lookup_q[%d]' % (bank, bit)) for bit in range(65, 73)]
-        single = [entry for entry in (find_all(~any_of(mask))) if entry[2] == 1]
+
+        def empty(bits):
+            return lambda source: ~any_of([source.register('g_bank[%d].u_bank.lookup_q[%d]' % (bank, 65 + bit))
+                                           for bit in bits])
+
+        single = [entry for entry in find_all(empty(range(8))(Random))
+                  if entry[2] == 1 and proved(entry[0], entry[1], empty(range(8)))]
         if single:
             net, sense, count = single[0]
             lines.append('dict set joins %s [list single %s {%s}]' % (key, sense, net))
@@ -250,8 +347,10 @@ def main():
             continue
         pair = None
         for split in range(1, 8):
-            low = [entry for entry in find_all(~any_of(mask[:split])) if entry[1] == 'true' and entry[2] == 1]
-            high = [entry for entry in find_all(~any_of(mask[split:])) if entry[1] == 'true' and entry[2] == 1]
+            low = [entry for entry in find_all(empty(range(split))(Random))
+                   if entry[1] == 'true' and entry[2] == 1 and proved(entry[0], 'true', empty(range(split)))]
+            high = [entry for entry in find_all(empty(range(split, 8))(Random))
+                    if entry[1] == 'true' and entry[2] == 1 and proved(entry[0], 'true', empty(range(split, 8)))]
             for low_net, _, _ in low:
                 for high_net, _, _ in high:
                     (low_cell, low_pin), = loads[low_net]
@@ -261,7 +360,7 @@ def main():
             if pair:
                 break
         if not pair:
-            sys.exit('find_joins: no net or pair of nets carries bank %d mask empty' % bank)
+            sys.exit('find_joins: no proved net or pair of nets carries bank %d mask empty' % bank)
         lines.append('dict set joins %s [list pair {%s} {%s} {%s} %s %s]' % ((key,) + pair))
         report.append('%-18s pair %s %s into %s %s/%s' % ((key,) + pair))
 
