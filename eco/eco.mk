@@ -89,10 +89,11 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py
 	@tail -1 $(ECO_DIR)/logs/merge_gds.log
 
 # Equivalence of the ECO'd netlist with the patched RTL, scan held off. The hints come
-# from release 1.1's synthesis, whose cell names the ECO'd netlist keeps.
+# from the patched RTL's synthesis, whose register names the used spare flops took; with
+# release 1.1's the tool found no relation for the new registers and gave no answer.
 .PHONY: equiv-eco
-equiv-eco: $(ECO_DIR)/final.def $(ECO_SRC)/applied
-	$(call equiv_run,$(realpath $(BUILD))/eco/equiv,$(ECO_RTL_FILES),$(ECO_DIR)/final.v,$(FLOW_DIR)/synth/stages)
+equiv-eco: $(ECO_DIR)/final.def $(ECO_SRC)/applied $(ECO_NETLIST)
+	$(call equiv_run,$(realpath $(BUILD))/eco/equiv,$(ECO_RTL_FILES),$(ECO_DIR)/final.v,$(ECO_DIR)/synth/stages)
 
 # Release 1.2's testbench on the patched RTL, and the four-state reset check of that RTL
 .PHONY: bench-eco check-xprop-eco own-checks-eco

@@ -53,7 +53,8 @@ if {[info exists ::env(JOINED_SPARES)]} {
     while {[gets $spares line] >= 0} {
         lassign [split $line \t] kind spare cluster net distance instance
         if {$kind eq "flop"} {
-            lappend pins new_flop_$spare $instance/D
+            # the timer takes the name without the escapes that the database keeps
+            lappend pins new_flop_$spare "[string map {\\ {}} $instance]/D"
         }
     }
     close $spares

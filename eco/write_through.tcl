@@ -250,7 +250,9 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
 set renamed [dict create]
 proc rename_flop {inst key} {
     global register_names renamed
-    set name [dict get $register_names $key]
+    # the database keeps the brackets of a flattened name escaped, as the netlist reader
+    # left them in every other register's name
+    set name [string map {[ \\[ ] \\]} [dict get $register_names $key]]
     dict set renamed [$inst getName] $name
     if {![$inst rename $name]} {
         error "eco: could not rename [$inst getName] to $name"
