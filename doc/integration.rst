@@ -355,14 +355,19 @@ run again.
 Building the views and sign-off
 -------------------------------
 
-A clean checkout rebuilds everything. ``make finish`` runs synthesis and the
-layout stages to the final DEF, netlist and GDS under ``build/flow/``, and
-``make handoff`` writes the views listed in Hand-off views below. ``make
-signoff`` runs ``make finish`` and then a whole sign-off run on that layout,
-followed by the project's own checks on the routed netlist. The whole run
-uses 8 jobs, takes under an hour (47 minutes at release 1.1) and up
-to 26 GB of memory, and ends with a SIGNOFF verdict line. Its reports are in
-``build/signoff/roseburg_swc/``. ``make release`` runs ``make signoff``, a
+A clean checkout rebuilds everything. Release 1.2 is release 1.1's layout
+with a metal-only ECO. ``make finish`` runs synthesis and the layout stages of
+release 1.1 from the frozen RTL to its final DEF, netlist and GDS under
+``build/flow/``. ``make eco-finish`` stops unless that DEF is release 1.1's
+byte for byte, then patches a copy of the RTL, synthesizes it, and makes the
+write-through ECO on release 1.1's database, under ``build/eco/``. ``make
+handoff`` writes the views of the ECO'd layout listed in Hand-off views
+below. ``make signoff`` runs ``make eco-finish`` and then a whole sign-off run
+on that layout with ``signoff/roseburg_swc_eco.toml``, followed by the
+project's own checks and the equivalence run on the ECO'd netlist. The whole
+run uses 8 jobs, takes under an hour and up to 26 GB of memory, and ends
+with a SIGNOFF verdict line. Its reports are in
+``build/signoff/roseburg_swc_eco/``. ``make release`` runs ``make signoff``, a
 second whole run with the release bars into ``build/signoff/release/``, ``make
 handoff`` and the read-back of the views against the first run.
 ``make power-split`` and ``make cell-breakdown`` give the power split of a run
@@ -379,15 +384,15 @@ at the fast corner (FF).
 ==========================  ==========================================  ========  ======  ==============================================
 File                        Contents                                    Stage     Corner  Made by
 ==========================  ==========================================  ========  ======  ==============================================
-``roseburg_swc.def``        routed layout                               final             copy of ``build/flow/final.def``
+``roseburg_swc.def``        routed layout                               final             copy of ``build/eco/final.def``
 ``roseburg_swc.odb``        the same layout as an OpenROAD database     final             ``flow/handoff_extract.tcl``, from the DEF
-``roseburg_swc.gds``        GDS, top cell ``roseburg_swc``              final             copy of ``build/flow/final.gds``, memories
+``roseburg_swc.gds``        GDS, top cell ``roseburg_swc``              final             copy of ``build/eco/final.gds``, memories
                                                                                           defined by ``scripts/handoff_gds.py``
 ``roseburg_swc.lef``        abstract: outline, pins, blockages          final             ``flow/handoff.tcl``, blockages cut to the L
                                                                                           by ``scripts/handoff_lef.py``
 ``roseburg_swc_SS.lib``     timing model                                final     SS      ``flow/handoff_model.tcl``
 ``roseburg_swc_FF.lib``     timing model                                final     FF      ``flow/handoff_model.tcl``
-``roseburg_swc.v``          netlist without fillers and taps            final             copy of ``build/flow/final.v``
+``roseburg_swc.v``          netlist without fillers and taps            final             copy of ``build/eco/final.v``
 ``roseburg_swc_SS.spef``    parasitics                                  final     SS      ``flow/handoff_extract.tcl``
 ``roseburg_swc_FF.spef``    parasitics, the same extraction             final     FF      ``flow/handoff_extract.tcl``
 ``roseburg_swc_func.sdc``   constraints of the ``func`` mode            final     both    ``flow/handoff.tcl``
@@ -418,6 +423,33 @@ so both SPEF files hold the same extraction.
 
 The netlist and GDS use only ``fakeram_256x128`` and ``fakeram7_256x32``
 from the memory release. The withdrawn ``fakeram7_256x256`` is in neither.
+
+Release 1.2 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the function (``CONTROL`` and revision 2, see the
+interface) and the metal, so chip integration takes new views. Compared
+view by view with release 1.1's, built from the same flow
+(``eco/compare_views.py`` on the LEF and Liberty, ``make eco-masks`` on the
+GDS):
+
+=====================  ================================================================
+View                   Release 1.2 against release 1.1
+=====================  ================================================================
+LEF                    unchanged: the same 463 pins, shape for shape, and the same
+                       blockages
+Liberty, SS and FF     the same arcs and constraints; 1,071 of 1,508 tables at SS and
+                       1,056 at FF moved, all but 5 (SS) and 6 (FF) by under 1 ps.
+                       The clock-to-output arc of ``scan_out[4]`` moved most, by
+                       5.6 ps at SS and 2.8 ps at FF, and the setup and hold of
+                       ``scan_in[15]`` by up to 2.1 ps; 3 tables at SS have other
+                       index points
+SDC                    the same reference pins and budgets
+GDS                    M1 to M7 and V1 to V6 changed; every other layer, the base
+                       layers among them, and every cell placement are unchanged
+netlist, DEF, SPEF     68 spare cells reconnected (17 of them renamed after the
+                       registers that they hold) and 120 nets routed again
+=====================  ================================================================
 
 Memories in the views
 ~~~~~~~~~~~~~~~~~~~~~

@@ -737,4 +737,12 @@ that it touches.
   gate (and an inverter where the polarity asks for it) in the nearest
   cluster ORs the bank's copy into it.
 - Equivalence: the ECO'd netlist is proved equal to the synthesized netlist
-  of the new RTL, and sign-off's rtl check reads the new RTL.
+  of the new RTL, and sign-off's rtl check reads the new RTL. The 17 spare
+  flops that hold the register, the relays and the copies take the names of
+  those registers in the new RTL's synthesis, so that both checks pair them.
+
+As built, the change takes 68 spare cells: 17 flops, 19 inverters, 12
+buffers, 11 NAND2, 5 NOR2 and 4 AO22, in twelve clusters. Read-data bit 1
+takes one AO22 rather than an inverter and a NAND2, since the read mux's late
+end left only 18.8 ps with the two (design review, R25). The record of the
+ECO is the run record Release 1.2: the write-through ECO.
