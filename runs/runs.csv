@@ -34,3 +34,4 @@ signoff,32.3,0.0,3.7,0,0,40223,88350,signoff_full-6,2026-12-21
 signoff,32.3,0.0,3.7,0,0,40223,88350,release-1.1,2026-12-21
 final,31.6,0.0,3.8,0,0,40223,88374,eco-1.2,2026-12-21
 signoff,32.0,0.0,3.7,0,0,40223,88350,signoff_full-8,2026-12-21
+signoff,32.0,0.0,3.7,0,0,40223,88350,release-1.2,2026-12-21
