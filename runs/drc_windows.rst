@@ -5,6 +5,36 @@ The drc check of the sign-off command runs the kit's deck on a sample of
 the die's windows of about 10 x 10 um, drawn from its seed. A window that no
 seed drew was not checked.
 
+Release 1.2
+-----------
+
+On the ECO'd layout of release 1.2 (final DEF sha256 2f66454b..., the runs
+``full-8``, ``release-1.2`` and ``release-1.2-bars``) the whole runs used the
+default draw, and the check alone ran with seeds 2 to 4 on the development
+build of the same layout, three at a time, each with 4 cores::
+
+    signoff run signoff/roseburg_swc_eco.toml --only drc --seed N -j 4 --out build/signoff/drc12-seedN
+
+Each seed took 23 minutes by the check's own clock. Every run passed with the
+note "the deck ran on 173 of the die's 864 windows; --seed draws others".
+
+=================  =======  ===============================  =============  ===========  ============
+Run                Verdict  Markers outside the stock rules  Stock markers  Stock rules  Same seed,
+                                                                                         release 1.1
+=================  =======  ===============================  =============  ===========  ============
+full-8             pass     0                                236,136        17           236,082
+release-1.2        pass     0                                236,136        17           236,082
+release-1.2-bars   pass     0                                236,136        17           236,082
+drc12-seed2        pass     0                                234,219        17           234,166
+drc12-seed3        pass     0                                241,600        17           241,516
+drc12-seed4        pass     0                                238,477        15           238,429
+=================  =======  ===============================  =============  ===========  ============
+
+Each draw finds 48 to 84 stock markers more than the same draw on release
+1.1's layout; where they lie was not traced, and none lies outside the stock
+rules. Which of the die's windows hold the ECO's wires, and how many of them
+the four draws covered, was not worked out.
+
 Release 1.1
 -----------
 

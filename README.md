@@ -147,8 +147,9 @@ Closed:
 - DRC: the sign-off drc check passed in `full-8` with the note "the deck
   ran on 173 of the die's 864 windows; --seed draws others" and 236,136
   markers in 17 rules that stock blocks break too, not judged, and 0 markers
-  outside them; the same in `release-1.2` and `release-1.2-bars` (release 1.1's layout with seeds 2 to 8:
-  `runs/drc_windows.rst`)
+  outside them; the same in `release-1.2` and `release-1.2-bars`, and the
+  check alone with seeds 2 to 4 on release 1.2's layout (seeds 2 to 8 on
+  release 1.1's) passed the same way (`runs/drc_windows.rst`)
 - static drop within 2.5% per rail from the bump sites; the power split and
   the macros' double count are in the specification's Power section
 - own checks (scan shift, four-state reset, SLVT share, SRAM clock lead,
