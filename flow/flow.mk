@@ -32,7 +32,7 @@ place: $(FLOW_DIR)/place.def
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.def
 eco: $(FLOW_DIR)/eco.def
-finish: $(FLOW_DIR)/final.gds
+finish: $(FLOW_DIR)/final.gds $(PICTURES)
 handoff: $(HANDOFF_DIR)/roseburg_swc.lef
 
 # A stage depends on a stamp of its inputs' hashes, rewritten only when they change, so it
@@ -159,6 +159,14 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
 	    || { tail -20 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/merge_gds.log
 
+# Layout pictures of the final layout, written into runs/
+$(PICTURES) &: $(FLOW_DIR)/final.def flow/picture.tcl flow/picture.py
+	PICTURE_SCENE=$(FLOW_DIR)/picture_scene.txt openroad -no_init -no_splash -exit flow/picture.tcl \
+	    > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	    && klayout -zz -rd scene=$(FLOW_DIR)/picture_scene.txt -rd out_dir=runs -r flow/picture.py \
+	    >> $(FLOW_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	@grep -h "^picture:" $(FLOW_DIR)/logs/picture.log
 
 # One endpoint's worst setup path on the final layout, in the flow's timer:
 # make trace-path TRACE_ENDPOINT='pin' [FLOW_DIR=another layout's flow folder]

@@ -267,6 +267,10 @@ module swc_bank #(parameter int BANK_ID = 0) (
     logic       handoff_enable_q;
     logic [3:0] handoff_last_q;
     logic [7:0] window_last_q;
+    // The write-through bit crosses the die from the register file in two
+    // steps, so that each leg fits a cycle on small buffers.
+    logic       write_through_relay_q;
+    logic       write_through_q;
 
     always_ff @(posedge clk) begin
         hot_enable_q <= cfg.hot_threshold != 6'd0;
@@ -274,6 +278,8 @@ module swc_bank #(parameter int BANK_ID = 0) (
         handoff_enable_q <= cfg.handoff_threshold != 4'd0;
         handoff_last_q <= cfg.handoff_threshold - 4'd1;
         window_last_q <= cfg.window - 8'd1;
+        write_through_relay_q <= cfg.write_through;
+        write_through_q <= write_through_relay_q;
     end
 
     // lookup
@@ -298,6 +304,7 @@ module swc_bank #(parameter int BANK_ID = 0) (
         .handoff_enable (handoff_enable_q),
         .handoff_last   (handoff_last_q),
         .window_last    (window_last_q),
+        .write_through  (write_through_q),
         .request        (lookup_request),
         .image          (image),
         .next_image     (next_image),

@@ -36,7 +36,7 @@ module swc_csr (
 
     import swc_pkg::*;
 
-    localparam logic [31:0] ID_VALUE = {16'h5357, 8'(NUM_BANKS), 8'd1};
+    localparam logic [31:0] ID_VALUE = {16'h5357, 8'(NUM_BANKS), 8'd2};
     localparam logic [13:0] QUOTA_RESET = 14'd8192;
 
     logic              request_q;
@@ -134,6 +134,7 @@ module swc_csr (
             cfg.handoff_threshold <= 4'd4;
             cfg.hot_threshold <= 6'd12;
             cfg.window <= 8'd32;
+            cfg.write_through <= 1'b0;
         end else if (write_strobe) begin
             if (address_q == 10'h001) begin
                 cfg.handoff_threshold <= wdata_q[3:0];
@@ -143,6 +144,9 @@ module swc_csr (
             end
             if (address_q == 10'h003) begin
                 cfg.window <= wdata_q[7:0];
+            end
+            if (address_q == 10'h005) begin
+                cfg.write_through <= wdata_q[0];
             end
         end
     end
@@ -181,6 +185,7 @@ module swc_csr (
                 3'd2: read_value = 32'(cfg.hot_threshold);
                 3'd3: read_value = 32'(cfg.window);
                 3'd4: read_value = {11'd0, release_queued, 3'd0, flush_queued, 7'd0, sweep_done};
+                3'd5: read_value = 32'(cfg.write_through);
                 default: read_value = '0;
             endcase
         end else if (address_q[9:8] == 2'b01) begin

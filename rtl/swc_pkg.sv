@@ -62,6 +62,7 @@ package swc_pkg;
 
     // replacement settings from the register file
     typedef struct packed {
+        logic       write_through;
         logic [3:0] handoff_threshold;
         logic [5:0] hot_threshold;
         logic [7:0] window;

@@ -12,6 +12,7 @@ module swc_victim
     input  logic         handoff_enable,
     input  logic [3:0]   handoff_last,
     input  logic [7:0]   window_last,
+    input  logic         write_through,
     input  bank_req_t    request,
     input  set_image_t   image,
     output set_image_t   next_image,
@@ -121,11 +122,12 @@ module swc_victim
     assign miss_hot_for_stream = miss_makes_hot || (state.hot && state.hot_stream == request.stream);
 
     // An empty mask would leave the way taken with no valid sector, and
-    // its slot would never come back, so such a miss takes no way.
+    // its slot would never come back, so such a miss takes no way. In
+    // write-through mode no miss takes a way.
 
     always_comb begin
         handoff_choice = 1'b0;
-        if (miss_hot_for_stream || ~|request.mask) begin
+        if (miss_hot_for_stream || write_through || ~|request.mask) begin
             miss_choice = 4'd0;
         end else if (request.may_alloc && !(&occupied)) begin
             miss_choice = free_choice;

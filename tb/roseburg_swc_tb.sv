@@ -174,6 +174,7 @@ module roseburg_swc_tb;
     int traffic_stream_count = 4;
     int traffic_gap_percent = 20;
     int traffic_error_percent = 0;
+    int traffic_empty_percent = 0;
     int traffic_paused_stream = -1;
     bit [31:0] rng_state = 32'h1234_5678;
     bit [15:0] streams_used = 0;
@@ -181,6 +182,7 @@ module roseburg_swc_tb;
     // register access
     realtime csr_raise_time = 0;
     bit csr_raised = 0;
+    longint csr_ack_edge = 0;
 
     // reporting
 
@@ -295,6 +297,7 @@ module roseburg_swc_tb;
         if (port == 0) begin
             opcode = pick < 78 ? OP_WRITE : OP_READ_CHECK;
             mask = opcode == OP_WRITE ? random_mask(3) : random32();
+            if (opcode == OP_WRITE && traffic_empty_percent > 0 && chance(traffic_empty_percent)) mask = 0;
             if (opcode == OP_WRITE) begin
                 spare = take_spare();
                 streams_used[stream] = 1;
@@ -667,6 +670,8 @@ module roseburg_swc_tb;
         release_ready <= chance(release_ready_percent);
     end
 
+    always @(posedge csr_ack) csr_ack_edge = edge_count;
+
     // register side checks
     always @(posedge reg_clk) begin
         if (rst_n === 1'b1 && reg_rst_n === 1'b1 && $isunknown(csr_ack)) fail("csr_ack unknown");
@@ -710,7 +715,7 @@ module roseburg_swc_tb;
         end
         rdata = csr_rdata;
         ack_time = $realtime;
-        if (write) model.csr_write_end(addr, edge_count);
+        if (write) model.csr_write_end(addr, edge_count, csr_ack_edge);
         csr_req <= 0;
         csr_raised = 0;
         forever begin
@@ -1752,7 +1757,15 @@ module roseburg_swc_tb;
         wait_idle();
 
         // register map
-        csr_check(10'h005, 0);
+        csr_check(REG_CONTROL, 0);
+        csr_write(REG_CONTROL, 32'hffff_ffff);
+        csr_check(REG_CONTROL, 32'h1);
+        csr_write(REG_CONTROL, 32'hffff_fffe);
+        csr_check(REG_CONTROL, 0);
+        csr_check(10'h006, 0);
+        csr_write(10'h006, 32'hffff_ffff);
+        csr_check(10'h006, 0);
+        csr_check(REG_CONTROL, 0);
         csr_check(10'h150, 0);
         csr_check(10'h3ff, 0);
         csr_write(10'h3ff, 32'hdead_beef);
@@ -1804,6 +1817,191 @@ module roseburg_swc_tb;
         traffic_error_percent = 0;
     endtask
 
+    // write-through mode
+
+    int control_writes = 0;
+
+    // The bits above WRITE_THROUGH are written with noise and must read 0.
+    task automatic set_write_through(bit on);
+        bit [31:0] noise = random32();
+        control_writes++;
+        csr_write(REG_CONTROL, {noise[31:1], on});
+        csr_check(REG_CONTROL, on);
+    endtask
+
+    // A CONTROL write under traffic must have WRITE misses issued while it lands.
+    task automatic toggle_in_traffic(bit on);
+        set_write_through(on);
+        if (model.window_misses == 0)
+            fail($sformatf("no WRITE miss in flight across CONTROL write %0d", control_writes));
+    endtask
+
+    task automatic run_write_through();
+        bit [31:0] p;
+        bit [31:0] q;
+        bit [31:0] lru_pages[6];
+
+        // reset value, kept through a register-side reset, cleared by the core reset
+        csr_check(REG_CONTROL, 0);
+        set_write_through(1);
+        reg_rst_n = 0;
+        #11.0;
+        reg_rst_n = 1;
+        csr_check(REG_CONTROL, 1);
+        rst_n = 0;
+        #40.0;
+        rst_n = 1;
+        wait_sweep();
+        csr_check(REG_CONTROL, 0);
+        csr_write(REG_HANDOFF, 0);
+        csr_write(REG_HOT, 0);
+
+        // misses take no way, a hit still merges
+        p = page_at(0, 8'd40, 21'h1);
+        q = page_at(1, 8'd40, 21'h1);
+        host_write(p, 8'h03, 1, 0, ST_ALLOC);
+        wait_idle();
+        set_write_through(1);
+        host_write(p, 8'h04, 1, 0, ST_HIT);
+        host_write(q, 8'h0f, 1, 0, ST_BYPASS);
+        host_write(page_at(2, 8'd40, 21'h1), 8'h00, 1, 0, ST_BYPASS);
+        host_check(q, 8'hff, 0, ST_MISS);
+        be_request(OP_READ_CHECK, p, 8'hff, 0, ST_HIT, 8'h07);
+        be_request(OP_FLUSH, p, 8'h01, 0, ST_HIT);
+        wait_idle();
+        wait_queues_empty();
+        be_request(OP_INVALIDATE, p, 8'h01, 0, ST_HIT);
+        wait_idle();
+        expect_occupancy(1, 1);
+        csr_check(REG_MISSES + 1, 3);
+        csr_check(REG_BYPASSES + 1, 2);
+
+        // a bypassed page allocates on its next miss once the mode is off
+        set_write_through(0);
+        host_write(q, 8'h10, 1, 0, ST_ALLOC);
+        host_check(q, 8'hff, 0, ST_HIT, 8'h10);
+        wait_idle();
+        expect_occupancy(1, 2);
+
+        // a miss on a page whose dirty victim is queued merges into the entry
+        place_blocker();
+        crowd_set(3, 8'd41, 9);
+        p = page_at(3, 8'd41, 21'h1);
+        host_write(p, 8'h06, 10, 0, ST_ALLOC);
+        wait_idle();
+        host_write(page_at(3, 8'd41, 21'h2), 8'h01, 10, 0, ST_ALLOC);
+        wait_idle();
+        set_write_through(1);
+        host_write(p, 8'h01, 10, 0, ST_QUEUED);
+        be_request(OP_READ_CHECK, p, 8'hff, 0, ST_QUEUED, 8'h07);
+        be_request(OP_INVALIDATE, p, 8'hff, 0, ST_BUSY);
+        wait_idle();
+        expect_occupancy(10, 1);
+        csr_check(REG_MISSES + 10, 3);
+        csr_check(REG_BYPASSES + 10, 0);
+        taken_mask.delete(p);
+        wait_queues_empty();
+        if (taken_mask[p] != 8'h07) fail($sformatf("merged victim left with sectors %02h, not 07", taken_mask[p]));
+
+        // the hot count still advances and a hot set drops the stream's ownership
+        set_write_through(0);
+        csr_write(REG_HOT, 4);
+        host_write(page_at(4, 8'd42, 21'h1), 8'h01, 11, 0, ST_ALLOC);
+        host_write(page_at(4, 8'd42, 21'h2), 8'h01, 11, 0, ST_ALLOC);
+        wait_idle();
+        set_write_through(1);
+        host_write(page_at(4, 8'd42, 21'h3), 8'h01, 11, 0, ST_BYPASS);
+        wait_idle();
+        expect_occupancy(11, 2);
+        host_write(page_at(4, 8'd42, 21'h4), 8'h01, 11, 0, ST_BYPASS);
+        wait_idle();
+        expect_occupancy(11, 0);
+        set_write_through(0);
+        host_write(page_at(4, 8'd42, 21'h5), 8'h01, 11, 0, ST_BYPASS);
+        host_write(page_at(4, 8'd42, 21'h5), 8'h01, 12, 0, ST_ALLOC);
+        wait_idle();
+        csr_write(REG_HOT, 0);
+
+        // A bypassed miss leaves the pseudo-LRU bits alone. With ways 0 to 3
+        // filled in order and way 0 touched again, way 2 is the victim.
+        for (int t = 0; t < 6; t++) lru_pages[t] = page_at(5, 8'd43, 21'h1 + t);
+        for (int t = 0; t < 4; t++) host_write(lru_pages[t], 8'h01 << t, 12, 0, ST_ALLOC);
+        host_write(lru_pages[0], 8'h80, 12, 0, ST_HIT);
+        wait_idle();
+        set_write_through(1);
+        host_write(lru_pages[4], 8'h01, 12, 0, ST_BYPASS);
+        wait_idle();
+        set_write_through(0);
+        host_write(lru_pages[5], 8'h01, 12, 0, ST_ALLOC);
+        wait_idle();
+        wait_queues_empty();
+        for (int t = 0; t < 4; t++) be_request(OP_READ_CHECK, lru_pages[t], 8'hff, 0, t == 2 ? ST_MISS : ST_HIT);
+        wait_idle();
+        for (int s = 9; s <= 12; s++) begin
+            expect_occupancy(s);
+            csr_check(REG_MISSES + s);
+            csr_check(REG_BYPASSES + s);
+        end
+
+        // The mode toggled under traffic on all eight banks, with hot sets and
+        // queued victims. Before every other turn-on the traffic stops, a
+        // blocker entry is put on the flush port with flush_ready low, and the
+        // traffic runs again, so that victims evicted in the normal mode stay
+        // queued when the mode comes on. The blocker's page is outside the
+        // traffic, because a request of the offered entry's page waits at
+        // issue and would stall its port. The blockers share one set, which
+        // must not turn hot, so HOT_THRESHOLD is 0 while one is placed.
+        csr_write(REG_HANDOFF, 3);
+        csr_write(REG_HOT, 5);
+        csr_write(REG_WINDOW, 24);
+        pick_pages(8'hff, 2, 6);
+        traffic_stream_base = 0;
+        traffic_stream_count = 4;
+        traffic_gap_percent = 10;
+        traffic_empty_percent = 8;
+        flush_ready_percent = 60;
+        release_ready_percent = 70;
+        traffic_on[0] = 1;
+        traffic_on[1] = 1;
+        for (int i = 0; i < 24; i++) begin
+            repeat (20 + below(40)) @(posedge clk);
+            if (i % 4 == 0) begin
+                traffic_on[0] = 0;
+                traffic_on[1] = 0;
+                wait_idle();
+                wait_queues_empty();
+                csr_write(REG_HOT, 0);
+                place_blocker();
+                csr_write(REG_HOT, 5);
+                traffic_on[0] = 1;
+                traffic_on[1] = 1;
+                repeat (20) @(posedge clk);
+            end
+            toggle_in_traffic(i % 2 == 0);
+            flush_ready_percent = 60;
+            release_ready_percent = 70;
+        end
+        traffic_on[0] = 0;
+        traffic_on[1] = 0;
+        traffic_empty_percent = 0;
+        wait_idle();
+
+        $display("WINDOW control writes %0d, writes seen old %0d, new %0d", control_writes, model.window_saw[0],
+                 model.window_saw[1]);
+        $display("WINDOW write-through on: HIT %0d BYPASS %0d QUEUED %0d hot %0d; off: ALLOC %0d RECLAIM %0d hot %0d",
+                 model.write_status[1][ST_HIT], model.write_status[1][ST_BYPASS], model.write_status[1][ST_QUEUED],
+                 model.hot_made[1], model.write_status[0][ST_ALLOC], model.write_status[0][ST_RECLAIM],
+                 model.hot_made[0]);
+        if (model.window_saw[0] == 0 || model.window_saw[1] == 0)
+            fail("no WRITE in flight across a CONTROL write showed the old value and another the new");
+        if (model.write_status[1][ST_QUEUED] == 0 || model.write_status[1][ST_BYPASS] == 0 ||
+            model.write_status[1][ST_HIT] == 0 || model.hot_made[1] == 0)
+            fail("write-through mode saw no QUEUED, BYPASS or HIT, or made no set hot");
+        if (model.write_status[0][ST_ALLOC] == 0 || model.write_status[0][ST_RECLAIM] == 0)
+            fail("normal mode between the toggles saw no ALLOC or RECLAIM");
+        csr_write(REG_HOT, 0);
+    endtask
+
     task automatic run_test(string name);
         case (name)
             "workload": run_workload();
@@ -1816,6 +2014,7 @@ module roseburg_swc_tb;
             "register_sweep": run_register_sweep();
             "errors": run_errors();
             "random": run_random();
+            "write_through": run_write_through();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -29,12 +29,13 @@ package swc_ref_pkg;
     localparam bit [9:0] REG_HOT       = 10'h002;
     localparam bit [9:0] REG_WINDOW    = 10'h003;
     localparam bit [9:0] REG_STATUS    = 10'h004;
+    localparam bit [9:0] REG_CONTROL   = 10'h005;
     localparam bit [9:0] REG_QUOTA     = 10'h100;
     localparam bit [9:0] REG_OCCUPANCY = 10'h110;
     localparam bit [9:0] REG_HITS      = 10'h120;
     localparam bit [9:0] REG_MISSES    = 10'h130;
     localparam bit [9:0] REG_BYPASSES  = 10'h140;
-    localparam bit [31:0] ID_VALUE     = 32'h5357_0801;
+    localparam bit [31:0] ID_VALUE     = 32'h5357_0802;
 
     typedef struct packed {
         bit        flushed;
@@ -203,9 +204,12 @@ package swc_ref_pkg;
         bit           stat_hit;
         bit           stat_miss;
         bit           stat_bypass;
+        bit           made_hot;
         bit [3:0]     stream;
         bit [31:0]    lpn;
         bit           is_write;
+        bit           may_alloc;
+        bit           write_through;
         longint       issue_edge;
 
         function new();
@@ -221,6 +225,10 @@ package swc_ref_pkg;
         int hot_threshold;
         int window_size;
         int quota[NUM_STREAMS];
+        bit write_through;
+        bit write_through_before;
+        longint control_from;
+        longint control_until;
         int quota_before[NUM_STREAMS];
         longint quota_from[NUM_STREAMS];
         longint quota_until[NUM_STREAMS];
@@ -230,6 +238,13 @@ package swc_ref_pkg;
         bit [31:0] write_hits[NUM_STREAMS];
         bit [31:0] write_misses[NUM_STREAMS];
         bit [31:0] bypasses[NUM_STREAMS];
+
+        // WRITEs issued while a CONTROL write was landing, and the value each one showed
+        int window_writes;
+        int window_misses;
+        int window_saw[2];
+        int write_status[2][8];
+        int hot_made[2];
 
         flush_entry_t flush_queue[$];
         release_entry_t release_queue[$];
@@ -248,6 +263,10 @@ package swc_ref_pkg;
             handoff_threshold = 4;
             hot_threshold = 12;
             window_size = 32;
+            write_through = 0;
+            write_through_before = 0;
+            control_from = 0;
+            control_until = -1;
             for (int s = 0; s < NUM_STREAMS; s++) begin
                 quota[s] = 8192;
                 quota_before[s] = 8192;
@@ -278,11 +297,21 @@ package swc_ref_pkg;
                 quota[s] = data[13:0];
                 quota_from[s] = edge_now;
                 quota_until[s] = 64'h7fff_ffff_ffff_ffff;
+            end else if (addr == REG_CONTROL) begin
+                write_through_before = write_through;
+                write_through = data[0];
+                control_from = edge_now;
+                control_until = 64'h7fff_ffff_ffff_ffff;
+                window_writes = 0;
+                window_misses = 0;
             end
         endfunction
 
-        function void csr_write_end(bit [9:0] addr, longint edge_now);
+        // A request issued from the ack edge plus 3 on sees the new CONTROL
+        // value. `ack_edge` counts the clk edges before csr_ack rose.
+        function void csr_write_end(bit [9:0] addr, longint edge_now, longint ack_edge = 0);
             if (addr >= REG_QUOTA && addr < REG_QUOTA + 16) quota_until[addr - REG_QUOTA] = edge_now + 3;
+            if (addr == REG_CONTROL) control_until = ack_edge + 2;
         endfunction
 
         // after an access that a reset may have cut, the bench reads the value back and settles it here
@@ -295,6 +324,10 @@ package swc_ref_pkg;
                 quota[s] = value[13:0];
                 quota_before[s] = value[13:0];
                 quota_until[s] = -1;
+            end else if (addr == REG_CONTROL) begin
+                write_through = value[0];
+                write_through_before = value[0];
+                control_until = -1;
             end
         endfunction
 
@@ -313,6 +346,7 @@ package swc_ref_pkg;
                 REG_HOT: return hot_threshold;
                 REG_WINDOW: return window_size;
                 REG_STATUS: return {11'd0, 5'(release_queue.size()), 3'd0, 5'(queued_flush_entries()), 7'd0, 1'b1};
+                REG_CONTROL: return {31'd0, write_through};
                 default: ;
             endcase
             case (addr[9:4])
@@ -363,11 +397,12 @@ package swc_ref_pkg;
 
         // way choice of a WRITE miss; clears the handoff counter when it hands a way over
         function automatic int choose_way(ref set_image_t image, input bit [3:0] stream, input bit [7:0] mask,
-                                          input bit may_alloc);
+                                          input bit may_alloc, input bit through);
             bit [3:0] unowned = 0;
             bit [3:0] own = 0;
             if (image.state.hot && image.state.hot_stream == stream) return -1;
             if (mask == 0) return -1;
+            if (through) return -1;
             if (may_alloc)
                 for (int w = 0; w < 4; w++)
                     if (image.ways[w].valid == 0) return w;
@@ -432,7 +467,8 @@ package swc_ref_pkg;
             end
         endfunction
 
-        function automatic swc_outcome evaluate(bit port, request_t req, longint issue, bit may_alloc);
+        function automatic swc_outcome evaluate(bit port, request_t req, longint issue, bit may_alloc,
+                                                bit through);
             swc_outcome o = new();
             bit [2:0] bank = page_bank(req.lpn);
             bit [7:0] set_index = page_set(req.lpn);
@@ -453,6 +489,8 @@ package swc_ref_pkg;
             o.stream = req.stream;
             o.lpn = req.lpn;
             o.issue_edge = issue;
+            o.may_alloc = may_alloc;
+            o.write_through = through;
             if (!port_carries(port, req.opcode)) begin
                 o.response.status = ST_ERROR;
                 return o;
@@ -484,6 +522,7 @@ package swc_ref_pkg;
                         if (!image.state.hot && hot_threshold != 0 && image.state.hot_count >= hot_threshold) begin
                             image.state.hot = 1;
                             image.state.hot_stream = req.stream;
+                            o.made_hot = 1;
                             image.state.hot_count = 0;
                             for (int w = 0; w < 4; w++)
                                 if (image.ways[w].owned && image.ways[w].owner == req.stream) begin
@@ -491,7 +530,7 @@ package swc_ref_pkg;
                                     o.occupancy_delta[req.stream] -= 1;
                                 end
                         end
-                        victim = choose_way(image, req.stream, req.mask, may_alloc);
+                        victim = choose_way(image, req.stream, req.mask, may_alloc, through);
                         if (victim < 0) begin
                             if (handover >= 0) begin
                                 o.merge = 1;
@@ -708,14 +747,19 @@ package swc_ref_pkg;
 
         // Applies one request at its issue edge and says whether the seen
         // response is one the engine may give; `expected` holds the model's answer.
+        // A WRITE issued while a quota or CONTROL write is landing may see
+        // either value of it, so each such combination is tried and the one
+        // that gives the seen response is committed.
         function bit process(bit port, bit [63:0] word, longint issue, bit [63:0] seen, output bit [63:0] expected);
             request_t req = decode_request(word);
             swc_outcome chosen;
-            bit may_alloc;
+            swc_outcome other;
+            bit allow[$];
+            bit through[$];
             bit matched;
-            bit unsettled;
+            bit in_window;
             int claimed;
-            bit [63:0] other_word;
+            bit [63:0] candidate_word;
 
             while (recent.size() > 0 && recent[0].issue_edge < issue - 8) void'(recent.pop_front());
             for (int i = flush_queue.size() - 1; i >= 0; i--)
@@ -723,20 +767,46 @@ package swc_ref_pkg;
 
             if (port_carries(port, req.opcode)) check_pins(req.lpn, issue);
             claimed = claimed_ways(req.stream, issue);
-            unsettled = issue >= quota_from[req.stream] && issue <= quota_until[req.stream];
-            may_alloc = claimed < (issue < quota_from[req.stream] ? quota_before[req.stream] : quota[req.stream]);
-            chosen = evaluate(port, req, issue, may_alloc);
+            allow.push_back(claimed < (issue < quota_from[req.stream] ? quota_before[req.stream] : quota[req.stream]));
+            if (req.opcode == OP_WRITE && issue >= quota_from[req.stream] && issue <= quota_until[req.stream] &&
+                (claimed < quota_before[req.stream]) != allow[0])
+                allow.push_back(!allow[0]);
+            through.push_back(issue < control_from ? write_through_before : write_through);
+            in_window = issue >= control_from && issue <= control_until;
+            if (req.opcode == OP_WRITE && in_window && write_through_before != write_through)
+                through.push_back(!through[0]);
+
+            chosen = evaluate(port, req, issue, allow[0], through[0]);
             matched = response_matches(chosen, seen, expected);
-            if (!matched && req.opcode == OP_WRITE && unsettled) begin
-                bit other = claimed < quota_before[req.stream];
-                if (other != may_alloc) begin
-                    swc_outcome second = evaluate(port, req, issue, other);
-                    if (response_matches(second, seen, other_word)) begin
-                        chosen = second;
-                        expected = other_word;
+            foreach (through[t])
+                foreach (allow[a]) begin
+                    swc_outcome candidate;
+                    if (matched) break;
+                    if (t == 0 && a == 0) continue;
+                    candidate = evaluate(port, req, issue, allow[a], through[t]);
+                    if (response_matches(candidate, seen, candidate_word)) begin
+                        chosen = candidate;
+                        expected = candidate_word;
                         matched = 1;
                     end
                 end
+
+            if (req.opcode == OP_WRITE && port_carries(port, req.opcode)) begin
+                if (in_window) begin
+                    window_writes++;
+                    if (chosen.stat_miss) window_misses++;
+                    if (through.size() > 1) begin
+                        other = evaluate(port, req, issue, chosen.may_alloc, !chosen.write_through);
+                        if (matched && response_word(other.response) != response_word(chosen.response))
+                            window_saw[chosen.write_through]++;
+                    end
+                end else begin
+                    write_status[chosen.write_through][seen[2:0]]++;
+                    if (chosen.write_through && seen[2:0] inside {ST_ALLOC, ST_RECLAIM})
+                        problems.push_back($sformatf("WRITE of page %08h issued at %0d answered %s in write-through mode",
+                                                     req.lpn, issue, status_name(seen[2:0])));
+                end
+                if (chosen.made_hot) hot_made[chosen.write_through]++;
             end
             commit(chosen);
             return matched;
