@@ -9,7 +9,9 @@ and the run that covers it. Rows R1 to R12 come from the first review, and
 R13 to R18 from a second reading of the revised architecture. Rows R19 to R25
 concern release 1.2's write-through mode: R19 and R20 come from a review of
 the change and of the plan of its gates before the RTL was written, and R21 to
-R25 are the change's own cases. No requirement was eased to close any of them.
+R25 are the change's own cases. Rows R26 to R28 are faults of release 1.2's
+RTL, each shown with a failing case at the ports, and mended in release 1.3.
+No requirement was eased to close any of them.
 
 Severity is critical where data or a slot can be lost or given to the wrong
 page, or where the design cannot be built as planned. It is major where a
@@ -213,9 +215,9 @@ FLUSH entry may read it, no dirty sector lost) run in every run.
        The way and the back end now both hold the slot, and the back end
        frees it once it has programmed the data.
      - An offered entry is not changed or withdrawn. A request whose page
-       matches the offered entry, or the entry moving to the port, is held at
-       issue until the back end has taken it. An entry is not moved to the
-       port while a request of its page is in flight.
+       matches the offered entry, or the oldest entry once it is ready to
+       move (R28), is held at issue until the back end has taken it. An entry
+       is not moved to the port while a request of its page is in flight.
      - Murphi message model. Bench ``+test=flush`` (offered entry held with ``flush_ready`` low) and the pin check in every run.
    * - R17
      - critical
@@ -317,6 +319,42 @@ FLUSH entry may read it, no dirty sector lost) run in every run.
      - Bit 1 takes one AO22 beside the register instead, and the read-data
        gates take the spares nearest to it before the rest of the change.
      - ECO record eco-1.2 (timing of the joined paths).
+   * - R26
+     - critical
+     - A register write is acknowledged, and ``rst_n`` pulses low for 2 to 10
+       ``clk`` edges before the requester's next ``reg_clk`` edge, or
+       ``reg_clk`` stops while ``rst_n`` is low. ``csr_ack`` was gated by the
+       reset pins alone, and the acknowledge flop clears only at a ``reg_clk``
+       edge, so the requester sampled ``csr_ack`` at 1 after the release and
+       ended the access. The register then read its reset value.
+     - ``csr_ack`` is also gated by the register side's two reset
+       synchronizers, which hold from the assertion until the second
+       ``reg_clk`` edge after the release. The access waits and is performed
+       after the sweep.
+     - Bench ``+test=reset_ack`` (both reset pins, reset widths from 2
+       ``clk`` edges, ``reg_clk`` running and stopped).
+   * - R27
+     - critical
+     - A ``rst_n`` pulse that spans no rising ``clk`` edge. The ready and
+       valid outputs were gated by the pin alone, and the flops behind them
+       clear at the first edge after the release, so a transfer could
+       complete at that edge: a request taken and then dropped by the
+       reset, or an entry handed over while the core clears it.
+     - The ready and valid outputs are also gated by the core's reset
+       synchronizer.
+     - Bench ``+test=reset_ack`` (a short pulse on each of the six outputs).
+   * - R28
+     - major
+     - Requests of a page at most 6 cycles apart (READ_CHECKs, WRITE hits,
+       or INVALIDATEs retried at once after ``BUSY``). Each pinned the page's
+       flush entry at the head of the queue for 6 cycles, and a request was
+       held at issue only once the entry was unpinned, so the entry and every
+       entry behind it never reached the port.
+     - Once the oldest entry is 7 cycles old, a request of its page is held
+       at issue whenever the port can take the entry, pinned or not, so the
+       pins run out and the entry moves within 7 cycles.
+     - Bench ``+test=flush_pin``. Pipeline model (bound on a ready head
+       entry, ``make model``).
 
 The budgets were recomputed in the same review and held: the lookup path
 takes about 690 ps of the 900 ps period, a lookup takes 5 of the 6 allowed

@@ -77,7 +77,10 @@ for the register front end on ``reg_clk``. Each is asserted asynchronously,
 gates the ready and valid outputs of its domain at once and is released
 through a two-flop synchronizer of its own. The register side sees ``rst_n``
 through a third synchronizer, on ``reg_clk``. Either reset may be asserted
-alone and at any time, and the two need no order between them.
+alone and at any time, and the two need no order between them. At power-up,
+``reg_clk`` must give at least two rising edges while ``rst_n`` is low,
+because the register side's flops clear only on ``reg_clk`` edges. After that,
+``reg_clk`` may stop between accesses.
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +91,9 @@ alone and at any time, and the two need no order between them.
      - What the chip sees
    * - ``rst_n`` alone
      - Clears the whole core: ways, queues, configuration and counters. The
-       register side restarts its handshake, and ``csr_ack`` stays low while
-       either reset pin is low.
+       register side restarts its handshake, and ``csr_ack`` stays low from
+       the assertion until the access has been performed again after the
+       sweep, even where ``reg_clk`` stops meanwhile.
      - No transfer completes at the edge on which the reset arrives. After
        release the banks sweep all 256 sets. A register access in progress
        waits without ``csr_ack`` and is performed after the sweep.
@@ -103,7 +107,9 @@ The bench covers both cases: ``+test=reset_core`` asserts ``rst_n`` on a
 handshake of every port and on an acknowledge, and ``+test=reset_register``
 asserts ``reg_rst_n`` on a core handshake and on an acknowledge with traffic
 running. ``+test=register_sweep`` moves each reset over 20 offsets of a read
-and a write.
+and a write, and ``+test=reset_ack`` asserts each reset just after ``csr_ack``
+rises, for widths shorter than a ``reg_clk`` period and with ``reg_clk``
+stopped.
 
 Because ``rst_n`` clears the cache contents, dirty data still in a way is
 lost, and the slots held by ways are not released. The system must bring the
@@ -121,7 +127,8 @@ cache to rest before it resets the core:
    once the sweep is done.
 
 After a core reset the buffer manager must take back the slots that the ways
-held, because none of them will come back on the release port. Slots that the
+and both queues held, offered entries included, because none of them will
+come back. Slots that the
 back end took with hand-over entries are still the back end's to free.
 
 Register port
@@ -245,11 +252,11 @@ as the block's M9 straps, 2 um wide and 10 um apart for each rail, VSS at
 x = 10 to 230 um and VDD at x = 15 to 235 um. Straps west of x = 120 um run
 the full height, and the others end at the top of the south arm.
 
-On the workload of the whole sign-off run of release 1.1, at the typical corner, the
-block draws 163.2 mW (233 mA), and 141.1 mW of it is counted in the macros.
+On the workload of the whole sign-off run of release 1.3, at the typical corner, the
+block draws 163.4 mW (233 mA), and 141.1 mW of it is counted in the macros.
 That count takes each macro twice, once by its typical Liberty view and once
 by the memory release's figure, which the sign-off configuration adds. With
-the release figures alone the block draws 87.6 mW. The full split and the
+the release figures alone the block draws 88.0 mW. The full split and the
 drop that goes with each figure are in the specification, section Power.
 
 The static drop is analyzed from the chip's bump sites, and the block's
@@ -272,8 +279,8 @@ to 6 um from the bump's centre. ``scripts/bump_sources.py`` writes them into
 the ``[power]`` block of the sign-off configuration, and ``make
 check-bump-sources`` checks them against this plan and the grid's pitch.
 
-With the sign-off power of 163.2 mW the drop at release 1.1 was 1.44% (10.1 mV) on
-VDD and 1.56% (10.9 mV) on VSS, against 2.5%. The worst points lie on the
+With the sign-off power of 163.4 mW the drop at release 1.3 was 1.44% (10.1 mV) on
+VDD and 1.55% (10.8 mV) on VSS, against 2.5%. The worst points lie on the
 macros of banks 7 and 4 in the west arm. A bump that is moved off its strap or
 left out raises the block's drop (``runs/ir_grid.rst`` shows how much the bump
 origin alone moved it). Any drop above the bumps belongs to the chip.
@@ -282,7 +289,7 @@ Floorplan and pins
 ------------------
 
 The block is an L in a bounding box of 240 x 354 um. In the layout of
-release 1.1 it holds 24 macros and 88,350 placed standard cells, 936 of them spare cells
+release 1.3 it holds 24 macros and 87,561 placed standard cells, 936 of them spare cells
 (``make cell-breakdown`` says where they come from). The buffer manager takes
 the northeast notch, 120 x 190 um from (120, 164) to (240, 354) um, and abuts
 the block along the notch's two inner edges: the west arm's east edge
@@ -292,7 +299,7 @@ stand on those two edges within 8 um of the inner corner, so the buffer
 manager's own release pins belong near (120, 164) um.
 
 Pins are placed by side. The table gives the pin centres of the routed layout
-of releases 1.0 and 1.1, which place the pins alike, in um from the block's lower left corner. West
+of release 1.3, in um from the block's lower left corner. West
 and south pins are 84 nm long, except the four named below that are 192 nm,
 and the notch pins are 192 nm long and stop 96 nm short of the notch edge.
 
@@ -300,26 +307,26 @@ and the notch pins are 192 nm long and stop 96 nm short of the notch edge.
 Ports                                                         Side   Layer  Centres
 ============================================================  =====  =====  =====================================================
 ``clk``                                                       west   M4     y = 74.940
-``reg_clk``                                                   west   M4     y = 27.516
+``reg_clk``                                                   west   M4     y = 22.524
 ``rst_n`` (192 nm)                                            west   M4     y = 3.036
-``reg_rst_n``                                                 west   M4     y = 32.508
-``host_req_valid``, ``host_req_ready``                        west   M4     y = 9.852, 9.756
-``host_req_data``                                             west   M4     y = 8.508 to 71.676
-``host_rsp_valid``                                            west   M4     y = 34.044
-``host_rsp_data``                                             west   M4     y = 36.636 to 73.212
-``csr_req``, ``csr_we``, ``csr_ack``                          west   M4     y = 32.412, 33.948, 32.124
-``csr_addr``                                                  west   M4     y = 30.684 to 37.020
-``csr_wdata``                                                 west   M4     y = 31.452 to 74.268
-``csr_rdata``                                                 west   M4     y = 13.596 to 32.892
-``scan_en``, ``test_mode``                                    west   M4     y = 45.276, 32.220
+``reg_rst_n``                                                 west   M4     y = 26.940
+``host_req_valid``, ``host_req_ready``                        west   M4     y = 36.540, 36.444
+``host_req_data``                                             west   M4     y = 7.164 to 71.772
+``host_rsp_valid``                                            west   M4     y = 36.924
+``host_rsp_data``                                             west   M4     y = 40.092 to 72.924
+``csr_req``, ``csr_we``, ``csr_ack``                          west   M4     y = 26.748, 27.036, 26.844
+``csr_addr``                                                  west   M4     y = 25.308 to 28.380
+``csr_wdata``                                                 west   M4     y = 28.572 to 74.364
+``csr_rdata``                                                 west   M4     y = 8.988 to 26.364
+``scan_en``, ``test_mode``                                    west   M4     y = 46.332, 27.228
 ``scan_in``                                                   west   M4     y = 2.172 to 71.580
-``scan_out``                                                  west   M4     y = 41.244 to 45.180
+``scan_out``                                                  west   M4     y = 44.508 to 48.828
 ``be_req_ready``, ``be_rsp_valid``, ``flush_valid`` (192 nm)  south  M5     x = 2.028, 2.412, 2.796
-``be_req_valid``                                              south  M5     x = 89.244
+``be_req_valid``                                              south  M5     x = 66.780
 ``be_req_data``                                               south  M5     x = 4.092 to 233.340
-``be_rsp_data``                                               south  M5     x = 29.052 to 67.068
-``flush_ready``                                               south  M5     x = 87.420
-``flush_data``                                                south  M5     x = 30.684 to 128.220
+``be_rsp_data``                                               south  M5     x = 22.716 to 83.580
+``flush_ready``                                               south  M5     x = 113.628
+``flush_data``                                                south  M5     x = 23.100 to 168.060
 ``release_slot[15:0]``                                        notch  M5     y = 163.808, x = 122.028 to 127.788 in steps of 0.384
 ``release_valid``, ``release_ready``                          notch  M4     x = 119.808, y = 165.036, 165.420
 ============================================================  =====  =====  =====================================================
@@ -355,21 +362,17 @@ run again.
 Building the views and sign-off
 -------------------------------
 
-A clean checkout rebuilds everything. Release 1.2 is release 1.1's layout
-with a metal-only ECO. ``make finish`` runs synthesis and the layout stages of
-release 1.1 from the frozen RTL to its final DEF, netlist and GDS under
-``build/flow/``. ``make eco-finish`` stops unless that DEF is release 1.1's
-byte for byte, then patches a copy of the RTL, synthesizes it, and makes the
-write-through ECO on release 1.1's database, under ``build/eco/``. ``make
-handoff`` writes the views of the ECO'd layout listed in Hand-off views
-below. ``make signoff`` runs ``make eco-finish`` and then a whole sign-off run
-on that layout with ``signoff/roseburg_swc_eco.toml``, followed by the
-project's own checks and the equivalence run on the ECO'd netlist. The whole
-run uses 8 jobs, takes under an hour and up to 26 GB of memory, and ends
-with a SIGNOFF verdict line. Its reports are in
-``build/signoff/roseburg_swc_eco/``. ``make release`` runs ``make signoff``, a
-second whole run with the release bars into ``build/signoff/release/``, ``make
-handoff`` and the read-back of the views against the first run.
+A clean checkout rebuilds everything. ``make finish`` runs synthesis and the
+layout stages from the RTL in ``rtl/`` to the final DEF, netlist and GDS under
+``build/flow/``. ``make handoff`` writes the views of that layout listed in
+Hand-off views below. ``make signoff`` runs ``make finish``, a whole sign-off
+run with ``signoff/roseburg_swc.toml``, the project's own checks on the final
+netlist and the equivalence run. The whole run uses 8 jobs, takes about half
+an hour and up to 26 GB of memory, and ends with a SIGNOFF verdict line. Its
+reports are in ``build/signoff/roseburg_swc/``. ``make release`` runs ``make
+signoff``, a second whole run with the release bars into
+``build/signoff/release/``, ``make handoff`` and the read-back of the views
+against the first run.
 ``make power-split`` and ``make cell-breakdown`` give the power split of a run
 and the origin of the placed cells.
 
@@ -384,15 +387,15 @@ at the fast corner (FF).
 ==========================  ==========================================  ========  ======  ==============================================
 File                        Contents                                    Stage     Corner  Made by
 ==========================  ==========================================  ========  ======  ==============================================
-``roseburg_swc.def``        routed layout                               final             copy of ``build/eco/final.def``
+``roseburg_swc.def``        routed layout                               final             copy of ``build/flow/final.def``
 ``roseburg_swc.odb``        the same layout as an OpenROAD database     final             ``flow/handoff_extract.tcl``, from the DEF
-``roseburg_swc.gds``        GDS, top cell ``roseburg_swc``              final             copy of ``build/eco/final.gds``, memories
+``roseburg_swc.gds``        GDS, top cell ``roseburg_swc``              final             copy of ``build/flow/final.gds``, memories
                                                                                           defined by ``scripts/handoff_gds.py``
 ``roseburg_swc.lef``        abstract: outline, pins, blockages          final             ``flow/handoff.tcl``, blockages cut to the L
                                                                                           by ``scripts/handoff_lef.py``
 ``roseburg_swc_SS.lib``     timing model                                final     SS      ``flow/handoff_model.tcl``
 ``roseburg_swc_FF.lib``     timing model                                final     FF      ``flow/handoff_model.tcl``
-``roseburg_swc.v``          netlist without fillers and taps            final             copy of ``build/eco/final.v``
+``roseburg_swc.v``          netlist without fillers and taps            final             copy of ``build/flow/final.v``
 ``roseburg_swc_SS.spef``    parasitics                                  final     SS      ``flow/handoff_extract.tcl``
 ``roseburg_swc_FF.spef``    parasitics, the same extraction             final     FF      ``flow/handoff_extract.tcl``
 ``roseburg_swc_func.sdc``   constraints of the ``func`` mode            final     both    ``flow/handoff.tcl``
@@ -424,32 +427,13 @@ so both SPEF files hold the same extraction.
 The netlist and GDS use only ``fakeram_256x128`` and ``fakeram7_256x32``
 from the memory release. The withdrawn ``fakeram7_256x256`` is in neither.
 
-Release 1.2 against release 1.1
+Release 1.3 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 changes the function (``CONTROL`` and revision 2, see the
-interface) and the metal, so chip integration takes new views. Compared
-view by view with release 1.1's, built from the same flow
-(``eco/compare_views.py`` on the LEF and Liberty, ``make eco-masks`` on the
-GDS):
-
-=====================  ================================================================
-View                   Release 1.2 against release 1.1
-=====================  ================================================================
-LEF                    unchanged: the same 463 pins, shape for shape, and the same
-                       blockages
-Liberty, SS and FF     the same arcs and constraints; 1,071 of 1,508 tables at SS and
-                       1,056 at FF moved, all but 5 (SS) and 6 (FF) by under 1 ps.
-                       The clock-to-output arc of ``scan_out[4]`` moved most, by
-                       5.6 ps at SS and 2.8 ps at FF, and the setup and hold of
-                       ``scan_in[15]`` by up to 2.1 ps; 3 tables at SS have other
-                       index points
-SDC                    the same reference pins and budgets
-GDS                    M1 to M7 and V1 to V6 changed; every other layer, the base
-                       layers among them, and every cell placement are unchanged
-netlist, DEF, SPEF     68 spare cells reconnected (17 of them renamed after the
-                       registers that they hold) and 120 nets routed again
-=====================  ================================================================
+Release 1.3 changes the function (the two mends of its run record, Release
+1.3: two RTL faults mended) and is a new layout from the flow, not an ECO of
+release 1.2's. Every view is therefore new, and chip integration takes them
+all again. Release 1.3's views were not compared with release 1.2's.
 
 Memories in the views
 ~~~~~~~~~~~~~~~~~~~~~

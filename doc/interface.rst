@@ -54,9 +54,10 @@ Handshakes
 
 A request transfer happens at a rising edge of ``clk`` at which both
 ``*_req_valid`` and ``*_req_ready`` are 1. The requester must hold the request
-word stable while valid is high and ready is low. Ready is driven from a
-register, gated by the reset input, so it may be low in any cycle and never
-depends combinationally on valid.
+word stable while valid is high and ready is low. The requester may drop valid
+before the transfer, and the request is then not taken. Ready is driven from a
+register, gated by the reset, so it may be low in any cycle and never depends
+combinationally on valid.
 
 A response has no ready. The requester must take it in the cycle in which
 ``*_rsp_valid`` is 1. Each port returns exactly one response for each request,
@@ -78,7 +79,7 @@ Bits     Field     Meaning
 [34:3]   lpn       logical page number (a page is 32 KB, eight sectors)
 [42:35]  mask      sector mask, bit i is sector i of the page
 [46:43]  stream    stream ID (WRITE only)
-[62:47]  slot      spare buffer slot (WRITE only)
+[62:47]  slot      spare buffer slot (WRITE only), any 16-bit value; the status tells whether a response names a slot
 [63]     reserved  ignored
 =======  ========  ==================================================
 
@@ -107,7 +108,7 @@ Bits     Field        Meaning
 [10:3]   valid        valid sectors of the page after the operation
 [18:11]  dirty        dirty sectors of the page after the operation
 [34:19]  slot         slot that holds the page, 0 where none is named
-[35]     queued       the page was found in the flush queue, not in a way
+[35]     queued       1 where valid, dirty and slot come from the flush queue (``QUEUED``, and ``BUSY`` when no way holds the page), otherwise 0, ``RECLAIM`` included
 [36]     spare_taken  the WRITE's spare slot now belongs to the page
 [39:37]  opcode       the request's opcode, for ``ERROR`` the code received
 [63:40]  reserved     0
@@ -189,7 +190,7 @@ Address      Name                   Acc   Reset   Fields
 0x001        ``HANDOFF_THRESHOLD``  RW    4       [3:0] write misses in a window that hand a way over (0: never)
 0x002        ``HOT_THRESHOLD``      RW    12      [5:0] write misses in a window that make a set hot (0: never)
 0x003        ``WINDOW``             RW    32      [7:0] accesses in a window (0 is taken as 256)
-0x004        ``STATUS``             RO    --      [0] sweep done, [12:8] flush entries queued, [20:16] release entries queued
+0x004        ``STATUS``             RO    --      [0] sweep done, [12:8] flush entries queued, [20:16] release entries queued, each counting the entry offered on its port (at most 25)
 0x005        ``CONTROL``            RW    0       [0] ``WRITE_THROUGH``: WRITE misses take no way (see Write-through mode)
 0x100+s      ``QUOTA[s]``           RW    8192    [13:0] most ways stream s may own, s = 0 to 15
 0x110+s      ``OCCUPANCY[s]``       RO    0       [13:0] ways owned by stream s
@@ -244,7 +245,9 @@ Where requests meet
 Both request ports on one bank in one cycle
     The bank's round-robin arbiter takes one. The other waits at issue. The
     arbiter starts with the host port after reset and alternates whenever both
-    compete.
+    compete. A request held at issue by the flush entry of its page still
+    takes its turns, so while it waits the other port gets that bank every
+    other cycle.
 
 Both ports on one page
     The requests are applied in the order in which they were issued. Requests
@@ -260,6 +263,14 @@ Any request and the entry offered on the flush port
     A request whose page matches the entry shown on ``flush_valid`` is held at
     issue until the back end has taken it. An offered entry is never changed or
     withdrawn.
+
+Requests of a page and its flush entry at the head of the queue
+    Once the oldest flush entry is ready to leave, a request of its page is
+    held at issue in every cycle in which the port can take the entry
+    (specification, section Flush queue and release queue). Repeated requests
+    of the page therefore never keep the entry from the port, and an
+    INVALIDATE retried at once after ``BUSY`` succeeds once the back end has
+    taken the entry.
 
 FLUSH and eviction of one page
     Both are applied in order. A FLUSH entry and a later hand-over entry of the
@@ -286,7 +297,10 @@ A ``CONTROL`` write and requests in flight
 
 Register access during a reset
     During ``rst_n`` or the sweep that follows it, an access waits without
-    ``csr_ack`` and completes after the sweep. During ``reg_rst_n``,
-    ``csr_ack`` is 0. An access that the core had already taken completes in
-    the core, and the requester must start it again after the register-side
-    reset ends.
+    ``csr_ack`` and completes after the sweep. ``csr_ack`` falls when either
+    reset pin is asserted and stays low until the access has been performed
+    after the reset, however short the reset and even where ``reg_clk`` stops
+    meanwhile. During ``reg_rst_n``, ``csr_ack`` is 0. An access that the core
+    had already taken completes in the core, and the requester must start it
+    again after the register-side reset ends (a ``csr_req`` held high through
+    the reset does).

@@ -7,9 +7,8 @@ follows every slot and every sector version through the flush queue, the back
 end, the release port and the buffer manager. The pipeline model runs one bank
 cycle by cycle and checks that each lookup sees the newest set image and the
 true flush queue. Both are checked with rumur, outside CI, by ``make model``.
-``make model-counterexamples`` rebuilds each model with one rule switched back
-to the specification's wording and fails unless every such variant stops on an
-error.
+``make model-counterexamples`` rebuilds each model with one of its rules
+dropped or changed and fails unless every such variant stops on an error.
 
 Message model
 -------------
@@ -52,37 +51,45 @@ request reads the single-port SRAM if its set is not in flight, and otherwise
 is marked for forwarding, which leaves the port free to write back the oldest
 buffered image. At lookup it takes the newest image from the lookup register
 or the write-back buffer (cut to two images). The lookup register's image moves
-into the buffer one edge later, coalesced by set. Issue waits for buffer space,
-for queue reservations, and while the request's page matches the offered entry
-or the one moving to the port.
+into the buffer one edge later, coalesced by set. Issue waits for buffer space
+and for queue reservations. It also waits while the request's page matches the
+offered entry, or the oldest entry once that entry is old enough to move and
+the port is free, pinned or not.
 
 The flush queue has three entries with their age and pins. A request takes its
 queue view and pins its page's entries at issue. A lookup may push an entry for
 any page, or cancel or merge into an entry of its own page, and the change
 reaches the queue at return. The bank keeps a record of the last three
 lookups' changes, and an entry moves to the port only when it is 4 cycles old
-and unpinned. The back end takes an offered entry in any cycle.
+and unpinned. The back end takes an offered entry in any cycle. A pin lasts
+3 cycles, from issue to return, and no request pins the oldest entry once it
+is ready, so its last pin runs out within 3 cycles and it moves at the next
+edge. Each entry counts the cycles in which it is ready at the head, the port
+is free and it does not move, and the model asserts that the count stays
+within 3.
 
 Checks
 ------
 
-=============================================  ========  ===================================================
-Property                                       Model     Form
-=============================================  ========  ===================================================
-Every slot has exactly one owner               message   invariant over pool, spare, ways, hand-over
-                                                         entries (queued and taken), release queue
-A FLUSH entry's slot stays with its page       message   invariant while the entry is queued or unread
-No copy lands in a slot the page gave up       message   assertion at data arrival
-One copy of a page, one slot per page          message   invariants over ways and queued entries
-A lookup finds the newest copy of each sector  message   invariant, and assertion on every READ_CHECK
-Flash is programmed in order                   message   assertion, flash never goes from newest to older
-Flash holds the newest data once drained       message   invariant when nothing is queued, in flight or dirty
-The block can always drain                     message   liveness, from every state
-Queue never overflows, offered entry unchanged both      assertions
-Lookup uses the newest image of its set        pipeline  assertion at lookup
-Queue view plus record equals the queue        pipeline  assertion at lookup
-No state without a successor                   both      rumur's deadlock check (stuck)
-=============================================  ========  ===================================================
+==============================================  ========  ===================================================
+Property                                        Model     Form
+==============================================  ========  ===================================================
+Every slot has exactly one owner                message   invariant over pool, spare, ways, hand-over
+                                                          entries (queued and taken), release queue
+A FLUSH entry's slot stays with its page        message   invariant while the entry is queued or unread
+No copy lands in a slot the page gave up        message   assertion at data arrival
+One copy of a page, one slot per page           message   invariants over ways and queued entries
+A lookup finds the newest copy of each sector   message   invariant, and assertion on every READ_CHECK
+Flash is programmed in order                    message   assertion, flash never goes from newest to older
+Flash holds the newest data once drained        message   invariant when nothing is queued, in flight or dirty
+The block can always drain                      message   liveness, from every state
+Queue never overflows, offered entry unchanged  both      assertions
+Lookup uses the newest image of its set         pipeline  assertion at lookup
+Queue view plus record equals the queue         pipeline  assertion at lookup
+A ready oldest entry moves within 3 cycles      pipeline  assertion on the entry's count of cycles
+                                                          kept from a free port
+No state without a successor                    both      rumur's deadlock check (stuck)
+==============================================  ========  ===================================================
 
 Results
 -------
@@ -92,8 +99,8 @@ Both runs use 4 threads, rumur's C compiled with ``-O2 -mcx16``.
 =========  =========  ===========  ========  =======
 Model      States     Rules fired  Run time  Result
 =========  =========  ===========  ========  =======
-message    2,582,914  10,947,661   166 s     no error
-pipeline   54,219     447,705      2 s       no error
+message    2,582,914  10,947,661   113 s     no error
+pipeline   86,019     721,863      2 s       no error
 =========  =========  ===========  ========  =======
 
 The message model's run includes the liveness pass, which takes about half of
@@ -190,6 +197,16 @@ Two more variants confirm that the queue rules are tight. Without pins
 (``PINS``) and with a minimum age of 3 cycles instead of 4, an entry becomes
 offered at the same edge at which a returning request cancels it. So the
 queue view needs both the pins and an age of at least 4 cycles.
+
+**Oldest entry kept from the port** (pipeline model, ``READY_HEAD_HOLDS``).
+Without the hold behind a ready oldest entry, a request of its page issues
+while the entry is pinned and pins it again. A lookup pushes an entry of page
+1, which is ready 3 cycles after it reaches the queue. Requests of page 1
+issue 3 cycles apart, with requests of page 0 between them, so each pins the
+entry before the previous pin has run out. The entry stays at the head of a
+free port for a fourth cycle and the assertion fires. Requests that keep
+coming at that spacing keep the entry, and every entry behind it, from the
+port for ever.
 
 Neither model checks ordering rule 6, the distance between a response that
 names a slot and that slot on a port, because the message model applies whole

@@ -73,8 +73,8 @@ bit names the way (0 for the even way). Touching way ``w`` points the root at
 the other pair and the pair bit at the other way of the pair. The tree yields
 an order of all four ways: the victim, its pair partner, the way that
 the other pair's bit names, and its partner. "Least recently used first" means
-the first way in that order that qualifies. Only host requests (WRITE, and
-READ_CHECK hits on the host port) touch the tree.
+the first way in that order that qualifies. Only host requests touch the
+tree: a WRITE that hits or takes a way, and a READ_CHECK hit on the host port.
 
 Operations
 ----------
@@ -98,7 +98,7 @@ then looks for a way, in this order:
    is on (``CONTROL.WRITE_THROUGH``), it takes no way.
 2. An invalid way, lowest index first, if the stream may allocate.
 3. The least recently used way, whatever its owner, if the handoff counter has
-   reached its threshold and the stream may allocate. The counter clears.
+   reached or passed its threshold and the stream may allocate. The counter clears.
 4. A valid way that no stream owns, clean ones first, then least recently
    used, if the stream may allocate.
 5. A way that the stream owns, clean ones first, then least recently used.
@@ -181,13 +181,13 @@ Every WRITE to a set counts as an access of the window. Every WRITE miss
 increments the handoff counter (saturating at 15) and, while the set is not
 hot, the hot counter (saturating at 63), before the way is chosen.
 
-- Handoff: when the handoff counter has reached ``HANDOFF_THRESHOLD`` (not 0)
+- Handoff: when the handoff counter has reached or passed ``HANDOFF_THRESHOLD`` (not 0)
   and the missing stream may allocate, the miss takes the set's least recently
   used way, evicts it and owns it, and the counter clears. This is how a
   stream that owns too little gets a way from a stream that does not use it.
   In write-through mode the counter counts and saturates in the same way, but
   the miss takes no way and the counter does not clear.
-- Hot set: when the hot counter reaches ``HOT_THRESHOLD`` (not 0), the set
+- Hot set: when the hot counter reaches or passes ``HOT_THRESHOLD`` (not 0), the set
   becomes hot for the stream whose miss reached it. Every way that the stream
   owns loses its ownership (``owned`` clears), so other streams may replace
   it, and the stream's write misses in the set take no way until the window
@@ -201,8 +201,8 @@ hot, the hot counter (saturating at 63), before the way is chosen.
 Quota
 -----
 
-A stream's occupancy is the number of ways whose owner is the stream with
-``owned`` set. Its writes in flight are its WRITEs that were issued and have
+A stream's occupancy is the number of valid ways whose owner is the stream
+with ``owned`` set. Its writes in flight are its WRITEs that were issued and have
 not returned. Lowering a quota below the occupancy only stops new allocations.
 A stream therefore never goes past its quota except through a quota write that
 lowers it.
@@ -225,9 +225,15 @@ covers requests that were already in flight when the entry was pushed. They
 learn of it from their bank's record, not at issue, so they cannot pin it, and
 one of them can still name the entry's slot in a ``QUEUED`` response up to
 three cycles after the push. A hand-over entry may be cancelled or merged into
-only while it is in the queue, and never once it is offered. A request whose
-page matches the entry on the port, or the entry that is moving there, is held
-at issue until the back end has taken it.
+only while it is in the queue, and never once it is offered.
+
+Repeated requests of a page must not keep its entry from the port, so once the
+oldest entry is 7 cycles old, a request of its page is not issued at any edge
+at which the port register is empty or its entry is being taken, pinned or
+not. The pins of requests issued before then run out within 6 cycles, and the
+entry moves to the port at the first edge after that. From the edge that
+loads the entry into the port register, a request of the page is not issued
+until the back end has taken it.
 
 Ordering rules
 --------------
@@ -267,7 +273,9 @@ accepted, against the specification's bound of six. Once issued, a request
 never stalls, so a request issued at edge ``I`` returns at edge ``I+3`` and its
 response is sampled at edge ``I+4``. A request waits at issue while the other
 port holds its bank, while its bank has no write-back space, while the queues
-have no room to reserve, or while its page matches the offered flush entry.
+have no room to reserve, or while its page matches the offered flush entry or
+the oldest one once it is ready to move (section Flush queue and release
+queue).
 Each port takes a new request in every cycle in which its request register
 can issue.
 
@@ -307,10 +315,15 @@ held stable. The configuration and counters live in the core domain.
 
 Each reset is asserted asynchronously and released through its own
 synchronizer. The flops behind it reset synchronously, because ASAP7's scan
-flop has no asynchronous reset. The request ready outputs, ``csr_ack`` and the
-valid outputs (``host_rsp_valid``, ``be_rsp_valid``, ``flush_valid``,
-``release_valid``) are gated by the asynchronously asserted reset itself, so no
-transfer completes at the edge on which a reset arrives. Clock-gate enables are
+flop has no asynchronous reset. The request ready outputs and the valid
+outputs (``host_rsp_valid``, ``be_rsp_valid``, ``flush_valid``,
+``release_valid``) are gated by ``rst_n`` and by its synchronizer's output, and
+``csr_ack`` by both reset pins and by the register side's two synchronizers.
+A synchronizer's output rises with its pin and falls at the second edge of its
+clock after the release, so these outputs stay low from the assertion until
+the flops behind them have cleared, however short the reset and even while
+``reg_clk`` stops. No transfer completes at the edge on which a reset arrives
+or at any edge before the flops have cleared. Clock-gate enables are
 forced on during reset, so gated registers are cleared too.
 
 ``rst_n`` alone clears the whole core domain, including the cache contents,
@@ -323,8 +336,8 @@ acknowledge and read data only after it has seen the request fall, and its
 read-data register has no reset, so a core reset in mid-read can only delay an
 access, which the core then performs again. The register side sees the core
 reset through a synchronizer of its own on ``reg_clk`` and starts its
-handshake again, and ``csr_ack`` is gated by both reset pins, so an
-acknowledge raised before a core reset is never answered to the requester.
+handshake again. An acknowledge raised before a core reset is therefore never
+answered to the requester, and the access is performed again after the sweep.
 
 ``reg_rst_n`` alone clears only the register front end and drops ``csr_ack``.
 An access that the core has already taken completes in the core, and the cache
@@ -490,20 +503,20 @@ every instance by its Liberty view. The macros' views carry power of their own
 configuration adds the memory release's figure to each macro instance on top
 (``[power.macro_mw]`` in the locked limits). Each macro is therefore counted
 twice, once by its view and once by the release. The split below is that of
-the whole sign-off run full-6 on the layout of release 1.1 (the flow of
-commit c0d9e7d), as ``make power-split`` reads it from the run's power and drop reports (a
-later run is read with ``POWER_RUN=build/signoff/NAME``):
+the whole sign-off run full-10 on the layout of release 1.3, as ``make
+power-split`` reads it from the run's power and drop reports (a later run is
+read with ``POWER_RUN=build/signoff/NAME``):
 
 ==================================================  ============
 Part                                                Power (mW)
 ==================================================  ============
-Macros, Liberty views (16 x 3.16, 8 x 3.13)         75.54
+Macros, Liberty views (16 x 3.15, 8 x 3.13)         75.48
 Macros, release figures (16 x 3.5, 8 x 1.2)         65.60
-Standard cells, internal                            14.52
-Standard cells, switching                           7.30
-Standard cells, leakage                             0.21
-Total                                               163.17
-Clock tree, part of the standard cells above        7.14
+Standard cells, internal                            14.78
+Standard cells, switching                           7.43
+Standard cells, leakage                             0.15
+Total                                               163.44
+Clock tree, part of the standard cells above        7.65
 ==================================================  ============
 
 In run full-3, on the layout without spare cells, the macros' Liberty row was
@@ -511,25 +524,27 @@ almost all internal power (71.87 mW), with 3.09 mW of leakage and 0.56 mW of
 switching on the nets that the macros drive. The clock tree row covers the
 tree buffers, the SRAM branch buffers and the clock gates. Release 1.0's
 layout (run full-4) drew 14.41, 7.20 and 0.11 mW in the standard cells, with
-7.11 mW in the clock tree, and 162.84 mW in all.
+7.11 mW in the clock tree, and 162.84 mW in all, and release 1.1's (run
+full-6) 14.52, 7.30 and 0.21 mW, with 7.14 mW in the clock tree, and
+163.17 mW in all.
 
 The static drop limit is 2.5% per rail, 0.025 x 0.7 V = 17.5 mV on VDD and the
 same on VSS. The block is one level, so the limit is not shared out inside it.
-The drop of full-6 was solved with the total of 163.17 mW, each macro with its
-Liberty power and the release figure added, so the double count is in the
-drop too. It read 1.44% (10.1 mV) on VDD and 1.56% (10.9 mV) on VSS.
+The drop of full-10 was solved with the total of 163.44 mW, each macro with
+its Liberty power and the release figure added, so the double count is in the
+drop too. It read 1.44% (10.1 mV) on VDD and 1.55% (10.8 mV) on VSS.
 
 With the macros at the release figures alone the block would draw 65.60 +
-22.03 = 87.63 mW, and the drop has not been solved for that. The grid is a
+22.35 = 87.95 mW, and the drop has not been solved for that. The grid is a
 linear network fed at ideal points, so the drop at a node is a sum of one
 term for each current. Leaving out the macros' Liberty power scales a
-macro's term by 65.60 / 141.14 = 0.465 and leaves a standard cell's as it is.
+macro's term by 65.60 / 141.08 = 0.465 and leaves a standard cell's as it is.
 The drop is estimated by scaling it with the share of the whole current that
-is left, 87.63 / 163.17 = 0.537, which gives about 0.77% (5.4 mV) on VDD and
-0.84% (5.9 mV) on VSS. This is an estimate. The true figure lies between
-0.465 and 1 times the drop of full-6. The limit is judged on the larger of
+is left, 87.95 / 163.44 = 0.538, which gives about 0.77% (5.4 mV) on VDD and
+0.83% (5.8 mV) on VSS. This is an estimate. The true figure lies between
+0.465 and 1 times the drop of full-10. The limit is judged on the larger of
 the two figures, which is the sign-off one with the double count, so the
-drop of full-6 is the figure of record.
+drop of full-10 is the figure of record.
 
 The grid is sized for the sign-off total, about 230 mA at 0.7 V, most of it
 drawn through the macros' M4 supply pins. It has these layers:
@@ -672,77 +687,26 @@ Hold repair pads no end that already meets its margin.
        A bound of one core period on the wire and logic of each crossing
        path, in both directions, is therefore enough.
 
-Release 1.2: write-through mode
--------------------------------
+Write-through mode
+------------------
 
-Release 1.2 adds the register ``CONTROL`` at 0x005 with its bit
-``WRITE_THROUGH`` (interface, sections Register port and Write-through mode)
-and raises the revision in ``ID`` to 2. It is the block's first functional
-change after release. It lets the firmware send every new page straight to
-flash, for example while the host streams large sequential writes that would
-otherwise evict useful pages, without losing what is cached or queued. The
-layout is release 1.1's with the metal and via layers alone changed: the
-gates come from the spare cells that release 1.1 placed (section Floorplan).
+The register ``CONTROL`` at 0x005 holds the bit ``WRITE_THROUGH`` (interface,
+sections Register port and Write-through mode), and ``ID`` reads revision 2.
+The mode lets the firmware send every new page straight to flash, for example
+while the host streams large sequential writes that would otherwise evict
+useful pages, without losing what is cached or queued.
 
-RTL change of release 1.2
-^^^^^^^^^^^^^^^^^^^^^^^^^
-
-- ``swc_pkg``: the configuration record gains ``write_through``.
 - ``swc_csr``: ``write_through`` is a core-domain register, reset by the core
   reset, written by the write strobe at 0x005 from bit 0 of the held write
-  data, and read at 0x005. ``ID`` reads revision 2.
+  data, and read at 0x005.
 - ``swc_bank``: each bank registers the bit twice, as a relay
   (``write_through_relay_q``) and a copy beside its lookup
   (``write_through_q``). Neither has a reset, like the bank's registered
   thresholds. The core reset clears the source, and the sweep after reset
   outlasts the two cycles that the copy takes. The relay lets the bit cross
-  the die from the hub to the farthest tile (about 400 um) in two legs, each
-  of which fits a cycle on the spare buffers.
+  the die from the hub to the farthest tile (about 400 um) in two legs of one
+  cycle each.
 - ``swc_victim``: a WRITE miss takes no way while the bit is set. The bit
   joins the condition under which a miss in a hot set or with an empty mask
   takes no way, so every other effect of a miss (counters, hot state,
   merge into a queued victim, statistics) stays as it is.
-
-Plan of the gates
-^^^^^^^^^^^^^^^^^
-
-The change is made on release 1.1's routed layout by a scripted ECO stage
-(``flow/eco_1_2.tcl``) that uses spare cells only and reroutes only the nets
-that it touches.
-
-- Register, in the hub clusters next to ``u_csr`` (``spare_hub_4_0`` and its
-  neighbours): one spare scan flop holds ``write_through``. The library's
-  scan flop has only an inverted output and no reset, so its data input is
-  built from gates as ``!rst & (strobe ? wdata_q[0] : q)``, where the strobe
-  is the write strobe ANDed with a decode of ``address_q`` equal to 0x005.
-  The decode starts from the address register's outputs.
-- Read data: at the input of the read-data register's bits 0 and 1, the
-  value read at 0x005 is ORed into bit 0, and the revision's bit 0 is taken
-  out and its bit 1 put in at address 0x000, both under the register's own
-  load enable, found in the netlist.
-- Way to the banks: an inverter after the flop drives four spare buffers
-  beside the register, each of which feeds the relays of two neighbouring
-  banks (0 and 1, 2 and 3, 4 and 5, 6 and 7). A bank's relay is the free spare
-  flop nearest the midpoint between the register and the bank's lookup, and
-  an inverter and a buffer beside it feed the bank's copy, the free spare flop
-  nearest the lookup. Every leg is an ordinary single-cycle path, timed at
-  sign-off with no exception. A single leg from the hub to the farthest tile
-  was estimated at about 860 ps of the 900 ps period through spare buffers,
-  which is why the bit takes two cycles.
-- Way choice: in each bank the copy enters the way choice at the term that
-  the netlist computes for an empty mask, which leaves the lookup cycle's
-  late inputs (the SRAM read and the image forwarding) untouched. The net is
-  found by query: the net whose value equals "the lookup's mask is empty"
-  (or its complement) and whose fan-out is the way choice alone. One spare
-  gate (and an inverter where the polarity asks for it) in the nearest
-  cluster ORs the bank's copy into it.
-- Equivalence: the ECO'd netlist is proved equal to the synthesized netlist
-  of the new RTL, and sign-off's rtl check reads the new RTL. The 17 spare
-  flops that hold the register, the relays and the copies take the names of
-  those registers in the new RTL's synthesis, so that both checks pair them.
-
-As built, the change takes 68 spare cells: 17 flops, 19 inverters, 12
-buffers, 11 NAND2, 5 NOR2 and 4 AO22, in twelve clusters. Read-data bit 1
-takes one AO22 rather than an inverter and a NAND2, since the read mux's late
-end left only 18.8 ps with the two (design review, R25). The record of the
-ECO is the run record Release 1.2: the write-through ECO.

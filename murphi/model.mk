@@ -5,10 +5,10 @@ MODEL_THREADS = 4
 MODEL_TIMEOUT = 300
 RUMUR_FLAGS = --threads $(MODEL_THREADS) --deadlock-detection stuck
 
-# Switches that each bring back a rule as the specification states it.
-# Every one of them must give a counterexample.
+# Switches that each drop a rule the models need. Every one of them must give
+# a counterexample.
 MESSAGE_COUNTEREXAMPLES = EMPTY_WRITE_TAKES_NO_WAY SLOT_LOCK
-PIPELINE_COUNTEREXAMPLES = WRITEBACK_KEEPS_FORWARDED PINS
+PIPELINE_COUNTEREXAMPLES = WRITEBACK_KEEPS_FORWARDED PINS READY_HEAD_HOLDS
 
 .PHONY: model model-message model-pipeline model-counterexamples
 

@@ -6,10 +6,15 @@ const
   RECORD_DEPTH: 3;
   MIN_AGE: 4;
 
+  -- A pin lasts from issue to return, three cycles. Once the head entry is
+  -- ready no request of its page issues, so it waits no longer than that.
+  PIN_CYCLES: 3;
+
   -- Rule switches. Each one set to false drops a rule that the model
   -- needs, and the model then stops on a counterexample.
   WRITEBACK_KEEPS_FORWARDED: true;
   PINS: true;
+  READY_HEAD_HOLDS: true;
 
 type
   -- page p lives in set p, so two pages are also two sets
@@ -51,6 +56,7 @@ type
     generation: 0 .. 1;
     age: Age;
     rank: Cell;
+    waited: 0 .. PIN_CYCLES;
   end;
 
 var
@@ -97,14 +103,17 @@ begin
        | returning_pins[c];
 end;
 
--- the head entry moves to the port at the coming edge
-function moving(): boolean;
-var
-  c: Cell;
+-- head entry old enough and port free
+function head_ready(): boolean;
 begin
   if offered | queue_count() = 0 then return false; endif;
-  c := head();
-  return queue[c].age >= MIN_AGE - 1 & !pinned(c);
+  return queue[head()].age >= MIN_AGE - 1;
+end;
+
+-- the head entry moves to the port at the coming edge
+function moving(): boolean;
+begin
+  return head_ready() & !pinned(head());
 end;
 
 procedure remove_cell(c: Cell);
@@ -119,6 +128,7 @@ begin
   undefine queue[c].generation;
   undefine queue[c].age;
   undefine queue[c].rank;
+  undefine queue[c].waited;
 end;
 
 procedure clear_stage(var stage: Stage);
@@ -239,6 +249,7 @@ begin
     undefine queue[c].generation;
     undefine queue[c].age;
     undefine queue[c].rank;
+    undefine queue[c].waited;
   endfor;
   offered := false;
 end;
@@ -408,13 +419,19 @@ ruleset issue_page: 0 .. 2; change: Change; target: Cell; push_page: Page; ready
       undefine next_buffer[1].fresh;
     endif;
 
-    -- issue: held behind the offered entry or the one moving to the port
+    -- issue
+    -- A request is held behind the offered entry and behind a ready head,
+    -- pinned or not. Its pin would otherwise renew the head's, and requests of
+    -- the page could keep the head from the port for ever.
     issued := false;
     if issue_page < 2 then
       held := false;
       if queue_count() > 0 then
         c := head();
-        if queue[c].page = issue_page & (offered | moving()) then held := true; endif;
+        if queue[c].page = issue_page
+           & (offered | (READY_HEAD_HOLDS ? head_ready() : moving())) then
+          held := true;
+        endif;
       endif;
       if sets_in_use(issue_page) > BUFFER_DEPTH + 1 then held := true; endif;
       if queue_count() + (entry_stage.valid ? 1 : 0) + (lookup_stage.valid ? 1 : 0)
@@ -439,6 +456,13 @@ ruleset issue_page: 0 .. 2; change: Change; target: Cell; push_page: Page; ready
       endif;
     endif;
 
+    -- ready head kept off a free port
+    if head_ready() & !moving() then
+      c := head();
+      assert queue[c].waited < PIN_CYCLES "ready head kept from the port";
+      queue[c].waited := queue[c].waited + 1;
+    endif;
+
     -- flush port and queue ages
     if moving() then offered := true; endif;
     if ready then
@@ -461,6 +485,7 @@ ruleset issue_page: 0 .. 2; change: Change; target: Cell; push_page: Page; ready
         queue[returning.cell].page := returning.page;
         queue[returning.cell].generation := returning.generation;
         queue[returning.cell].age := 0;
+        queue[returning.cell].waited := 0;
       case Cancel:
         assert queue[returning.cell].used "cancel of an entry that left";
         assert !(offered & queue[returning.cell].rank = 0) "offered entry cancelled";

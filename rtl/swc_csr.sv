@@ -4,7 +4,11 @@
 // drops it only after the request has fallen, and the register side answers
 // csr_ack when it sees that acknowledge. A core reset also restarts the
 // register side's handshake, so an acknowledge from before the reset is never
-// answered and the access is performed again after the sweep.
+// answered and the access is performed again after the sweep. csr_ack is gated
+// by both reset pins and by both register-side reset synchronizers, which
+// assert with the pin and hold until the second reg_clk edge after its
+// release, so a stale acknowledge is never seen between the release and the
+// reg_clk edge that clears it, even with reg_clk stopped.
 module swc_csr (
     input  logic                  clk,
     input  logic                  rst,
@@ -90,7 +94,7 @@ module swc_csr (
         end
     end
 
-    assign csr_ack = ack_q && reg_rst_n && rst_n;
+    assign csr_ack = ack_q && reg_rst_n && rst_n && !reg_rst && !reg_core_rst;
     assign csr_rdata = rdata_q;
 
     // crossing

@@ -4,7 +4,8 @@
 // or the reservation just ends there. At issue every entry is compared with the
 // page of each port, which gives the bank its view of the queue and pins the
 // page's entries. The oldest entry moves to the output register once it is seven
-// cycles old and unpinned.
+// cycles old and unpinned. Once it is the oldest and seven cycles old, requests of
+// its page wait at issue, so its pins run out and it reaches the port.
 module swc_flush_queue (
     input  logic                     clk,
     input  logic                     rst,
@@ -76,6 +77,7 @@ module swc_flush_queue (
     logic [1:0][DEPTH-1:0]       match;
     logic [DEPTH-1:0]            pin_next;
     logic [DEPTH-1:0]            head;
+    logic [DEPTH-1:0]            head_ready;
     logic [DEPTH-1:0]            movable;
     logic                        move_ready;
     logic                        move;
@@ -169,19 +171,23 @@ module swc_flush_queue (
                     head[i] = head[i] && !(valid[j] && !older[pair(i, j)]);
                 end
             end
-            movable[i] = head[i] && (age[i] == AGE_READY) && (pin[i] == '0);
+            head_ready[i] = head[i] && (age[i] == AGE_READY);
+            movable[i] = head_ready[i] && (pin[i] == '0);
         end
     end
 
     assign move_ready = !out_valid || flush_ready;
     assign move = (|movable) && move_ready;
 
-    // A request waits while its page is offered or moving to the port. The
+    // A request waits while its page is offered, and while its entry is the
+    // oldest, seven cycles old and the port can take it, pinned or not: a request
+    // that went on would pin the entry again, and requests of the page that came
+    // no more than six cycles apart would keep it from the port for ever. The
     // match is ready early, so flush_ready meets it in the last gate only.
     always_comb begin
         for (int p = 0; p < 2; p++) begin
             out_match[p] = out_valid && (out_word[31:0] == lpn[p]);
-            hold[p] = ((|(match[p] & movable)) && move_ready) || out_match[p];
+            hold[p] = ((|(match[p] & head_ready)) && move_ready) || out_match[p];
         end
     end
 
@@ -334,7 +340,8 @@ module swc_flush_queue (
         end
     end
 
-    assign flush_valid = out_valid && rst_n;
+    // gated by the reset pin and by the reset synchronizer, as the ports are
+    assign flush_valid = out_valid && rst_n && !rst;
     assign flush_data = {3'd0, out_word};
 
     // entries held, the offered one included

@@ -122,7 +122,11 @@ module swc_port #(
         end
     end
 
-    assign req_ready = ready_q && rst_n;
+    // The ready and valid outputs are gated by the reset pin and by the reset
+    // synchronizer, which asserts with the pin and holds until the second clk
+    // edge after the release, so no transfer completes before the flops behind
+    // them have cleared, however short the reset.
+    assign req_ready = ready_q && rst_n && !rst;
 
     // error line, three stages like a bank
     always_ff @(posedge clk) begin
@@ -172,7 +176,7 @@ module swc_port #(
         end
     end
 
-    assign rsp_valid = rsp_valid_q && rst_n;
+    assign rsp_valid = rsp_valid_q && rst_n && !rst;
     assign rsp_data = {24'd0, rsp_word};
 
 endmodule

@@ -158,7 +158,8 @@ module swc_release_queue (
         end
     end
 
-    assign release_valid = out_valid && rst_n;
+    // gated by the reset pin and by the reset synchronizer, as the ports are
+    assign release_valid = out_valid && rst_n && !rst;
     assign release_slot = out_slot;
     assign queued = count + 5'(out_valid);
 

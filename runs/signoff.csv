@@ -1,23 +1,23 @@
 name,figure,value
 roseburg_swc,bench_alternating_bank_ops_per_cycle,2
-roseburg_swc,bench_cycles,5324
+roseburg_swc,bench_cycles,5322
 roseburg_swc,bench_dual_issue_ops_per_cycle,2
 roseburg_swc,bench_lookup_cycles,5
 roseburg_swc,bench_queue_bound_ops_per_cycle,1.03
 roseburg_swc,bench_same_set_ops_per_cycle,1
-roseburg_swc,cell_area_um2,14942.1
+roseburg_swc,cell_area_um2,14948.1
 roseburg_swc,core_area_um2,83666
 roseburg_swc,die_area_um2,84960
-roseburg_swc,excepted_endpoints,6572
+roseburg_swc,excepted_endpoints,6588
 roseburg_swc,exceptions,19
-roseburg_swc,hold_slack_ns,0.0037
+roseburg_swc,hold_slack_ns,0.001785
 roseburg_swc,max_delays_ns,17.73
 roseburg_swc,period_ns,0.9
-roseburg_swc,power_mw,163.169
-roseburg_swc,setup_slack_ns,0.032326
-roseburg_swc,synth_cells,78437
-roseburg_swc,timed_endpoints,89829
-roseburg_swc,wire_length_um,1.13196e+06
+roseburg_swc,power_mw,163.436
+roseburg_swc,setup_slack_ns,0.026875
+roseburg_swc,synth_cells,77725
+roseburg_swc,timed_endpoints,89897
+roseburg_swc,wire_length_um,1.13253e+06
 roseburg_swc_eco,bench_alternating_bank_ops_per_cycle,2
 roseburg_swc_eco,bench_cycles,5324
 roseburg_swc_eco,bench_dual_issue_ops_per_cycle,2

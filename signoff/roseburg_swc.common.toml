@@ -128,10 +128,26 @@ modes = ["func"]
 reason = "register-side reset pin into its own synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_on_register_side.stages"]
+modes = ["func"]
+reason = "core reset pin into the register side's own synchronizer on reg_clk, asynchronous assert and synchronous release; its output gates csr_ack from the assertion until the second reg_clk edge after the release, by which edge the register side's flops have cleared"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
+to = ["g_bank*", "u_stream_table.*", "u_flush_queue.*", "u_release_queue.*", "u_crossbar.*", "u_host_port.*",
+      "u_back_end_port.*", "u_csr.cfg*", "u_csr.g_quota*", "u_csr.core_ack_q", "sweep_done"]
 modes = ["func"]
-reason = "core reset assertion: the synchronizer clears at once and every flop behind it resets synchronously, so a flop may take the assertion one cycle late; the ready and valid outputs are gated by the raw reset, so no transfer completes at that edge, and the release is synchronous"
+reason = "core reset assertion into the flops on clk: the synchronizer asserts at once and every flop behind it resets synchronously at the next clk edge, so a flop may take the assertion one cycle late; the ready and valid outputs are gated by the pin and by the synchronizer until those flops have cleared, so no transfer completes before, and the release is synchronous"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+to = ["u_csr.request_q", "u_csr.ack_q"]
+modes = ["func"]
+reason = "either reset pin into the register side's request and acknowledge flops on reg_clk: with test_mode at 0 they see only the outputs of the register side's two synchronizers, which assert at once with their pin, so each flop clears at the next reg_clk edge or, with that edge too close, at the one after; both synchronizers hold until the second reg_clk edge after the release and gate csr_ack until then, so no access completes before the flops have cleared. The pins also reach these flops through the synchronizers' test-mode bypass, which synthesis built into the gates that clear them and which test_mode at 0 blocks"
 
 # Register port crossing
 [[crossing]]

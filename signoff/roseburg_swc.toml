@@ -8,7 +8,7 @@ patience = 3
 [[extra_bench]]
 top = "roseburg_swc_tb"
 files = ["tb/swc_ref_model.sv", "tb/roseburg_swc_tb.sv"]
-plusargs = ["+test=write_through"]
+plusargs = ["+test=write_through", "+test=reset_ack", "+test=flush_pin"]
 
 [files]
 synth = "build/flow/synth/roseburg_swc.v"

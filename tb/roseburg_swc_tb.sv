@@ -19,9 +19,19 @@ module roseburg_swc_tb;
         forever #(period_ns / 2.0) clk = ~clk;
     end
 
+    // reg_clk stops low while paused, and its next rising edge comes 5 ns after it resumes
+    bit reg_clk_paused = 0;
+
     initial begin
         #3.3;
-        forever #5.0 reg_clk = ~reg_clk;
+        forever begin
+            #5.0;
+            if (!reg_clk && reg_clk_paused) begin
+                wait (!reg_clk_paused);
+                #5.0;
+            end
+            reg_clk = ~reg_clk;
+        end
     end
 
     // design
@@ -119,6 +129,7 @@ module roseburg_swc_tb;
     int seed = 1;
     longint edge_count = 0;
     int errors = 0;
+    int error_limit = 10;
     swc_ref_model model;
 
     item_t stimulus[2][$];
@@ -184,6 +195,34 @@ module roseburg_swc_tb;
     bit csr_raised = 0;
     longint csr_ack_edge = 0;
 
+    // returns and flush offers logged for the flush_pin cases, and an INVALIDATE sent again on BUSY
+    typedef struct {
+        bit [2:0]  opcode;
+        bit [31:0] lpn;
+        longint    issue;
+        bit [2:0]  status;
+    } return_record_t;
+
+    typedef struct {
+        bit [31:0] lpn;
+        longint    offered;
+        longint    taken;
+    } offer_record_t;
+
+    bit log_on = 0;
+    return_record_t return_log[$];
+    offer_record_t offer_log[$];
+    bit [31:0] retry_page = 0;
+    int retry_left = 0;
+    int retry_busy = 0;
+
+    // outputs watched across reset cases
+    bit ack_watch = 0;
+    bit ack_first_edge = 0;
+    string ack_case = "";
+    bit output_watch = 0;
+    string output_case = "";
+
     // reporting
 
     function automatic void conclude();
@@ -195,7 +234,7 @@ module roseburg_swc_tb;
     function automatic void fail(string text);
         errors++;
         $display("[%0t] edge %0d %s ERROR: %s", $realtime, edge_count, test_name, text);
-        if (errors >= 10) conclude();
+        if (errors >= error_limit) conclude();
     endfunction
 
     function automatic bit [31:0] random32();
@@ -400,6 +439,18 @@ module roseburg_swc_tb;
                            describe_request(transfer.item.word), word[10:3], transfer.item.expect_valid));
         if (transfer.item.label != 0) responses[transfer.item.label] = word;
         scoreboard_response(port, req, word, issue);
+        if (log_on) return_log.push_back('{req.opcode, req.lpn, issue, word[2:0]});
+
+        // the back end sends the INVALIDATE again in the cycle after it samples BUSY
+        if (retry_left > 0 && port == 1 && req.opcode == OP_INVALIDATE && req.lpn == retry_page) begin
+            if (word[2:0] == ST_BUSY) begin
+                retry_busy++;
+                retry_left--;
+                if (retry_left > 0) stimulus[1].push_front(make_item(transfer.item.word));
+            end else begin
+                retry_left = 0;
+            end
+        end
     endfunction
 
     // flush port, as the back end
@@ -437,6 +488,7 @@ module roseburg_swc_tb;
             if ($isunknown(flush_data)) fail("flush_data has unknown bits");
             if (!flush_waiting) begin
                 string expected;
+                if (log_on) offer_log.push_back('{flush_data[31:0], edge_count, -1});
                 flush_known = model.flush_offer(edge_count, flush_data, flush_id, expected);
                 if (!flush_known) begin
                     for (int i = 0; i < model.flush_queue.size() && i < 6; i++)
@@ -450,6 +502,7 @@ module roseburg_swc_tb;
                                edge_count - last_named[slot]));
             if (flush_ready) begin
                 flush_entry_t entry;
+                if (log_on && offer_log.size() > 0) offer_log[$].taken = edge_count;
                 if (flush_known && model.flush_pop(flush_id, edge_count, entry)) back_end_take(entry);
                 flush_waiting = 0;
             end else begin
@@ -578,6 +631,11 @@ module roseburg_swc_tb;
         if (release_valid !== 1'b0) fail($sformatf("release_valid not low %s", why));
     endfunction
 
+    // A core reset pulse may fall between two clk edges, so the edge after it
+    // is taken as a reset edge too.
+    bit core_reset_arrived = 0;
+    always @(negedge rst_n) core_reset_arrived = 1;
+
     // main clock process
 
     always @(posedge clk) begin
@@ -586,7 +644,8 @@ module roseburg_swc_tb;
         ready[0] = host_req_ready;
         ready[1] = be_req_ready;
 
-        if (!rst_n) begin
+        if (!rst_n || core_reset_arrived) begin
+            core_reset_arrived = 0;
             check_quiet("during core reset");
             if (host_rsp_valid !== 1'b0 || be_rsp_valid !== 1'b0) fail("response valid during core reset");
             if (!core_in_reset) clear_core_side();
@@ -679,9 +738,28 @@ module roseburg_swc_tb;
         if (!rst_n && csr_ack !== 1'b0) fail("csr_ack high during core reset");
         if (rst_n && sweep_open && edge_count - sweep_from < 256 && csr_ack !== 1'b0)
             fail("csr_ack high during the reset sweep");
+        if (ack_first_edge) begin
+            ack_first_edge = 0;
+            if (csr_ack !== 1'b0) fail($sformatf("csr_ack sampled high at the first reg_clk edge after %s", ack_case));
+        end
     end
 
+    // Acknowledge and transfer outputs watched at the pin, between the edges,
+    // while a reset case has them open.
+    always @(posedge csr_ack) if (ack_watch) fail($sformatf("csr_ack rose at the pin after %s", ack_case));
+    always @(posedge host_req_ready) if (output_watch) fail($sformatf("host_req_ready rose after %s", output_case));
+    always @(posedge be_req_ready) if (output_watch) fail($sformatf("be_req_ready rose after %s", output_case));
+    always @(posedge host_rsp_valid) if (output_watch) fail($sformatf("host_rsp_valid rose after %s", output_case));
+    always @(posedge be_rsp_valid) if (output_watch) fail($sformatf("be_rsp_valid rose after %s", output_case));
+    always @(posedge flush_valid) if (output_watch) fail($sformatf("flush_valid rose after %s", output_case));
+    always @(posedge release_valid) if (output_watch) fail($sformatf("release_valid rose after %s", output_case));
+
     // register port, as a requester
+
+    // A register-side reset that comes and goes between two reg_clk edges
+    // still cuts the access in progress.
+    bit register_reset_seen = 0;
+    always @(negedge reg_rst_n) register_reset_seen = 1;
 
     task automatic csr_access(input bit write, input bit [9:0] addr, input bit [31:0] data,
                               output bit [31:0] rdata, output bit done, output realtime ack_time);
@@ -691,6 +769,7 @@ module roseburg_swc_tb;
         ack_time = 0;
         while (reg_rst_n !== 1'b1) @(posedge reg_clk);
         @(posedge reg_clk);
+        register_reset_seen = 0;
         csr_addr <= addr;
         csr_we <= write;
         csr_wdata <= data;
@@ -700,7 +779,7 @@ module roseburg_swc_tb;
         if (write) model.csr_write_begin(addr, data, edge_count);
         forever begin
             @(posedge reg_clk);
-            if (!reg_rst_n) begin
+            if (!reg_rst_n || register_reset_seen) begin
                 csr_req <= 0;
                 csr_raised = 0;
                 return;
@@ -2002,6 +2081,364 @@ module roseburg_swc_tb;
         csr_write(REG_HOT, 0);
     endtask
 
+    // resets on an acknowledge and on a transfer
+
+    function automatic string access_name(bit write, bit [9:0] addr);
+        string kind = "read";
+        if (write) kind = "write";
+        return $sformatf("%s of %03h", kind, addr);
+    endfunction
+
+    // rst_n falls just after csr_ack rises and is held for `edges` clk edges.
+    // With `stop_clock`, reg_clk stays low from then on until the sweep is over.
+    task automatic core_reset_on_ack(bit write, bit [9:0] addr, bit [31:0] data, int edges, bit stop_clock,
+                                     output bit [31:0] rdata);
+        bit done;
+        realtime ack_time;
+        ack_case = $sformatf("a core reset of %0d clk edges on the acknowledge of a %s", edges, access_name(write, addr));
+        if (stop_clock) ack_case = {ack_case, ", reg_clk stopped"};
+        fork
+            csr_access(write, addr, data, rdata, done, ack_time);
+            begin
+                @(posedge csr_ack);
+                reg_clk_paused = stop_clock;
+                #0.02;
+                rst_n = 0;
+                ack_watch = 1;
+                ack_first_edge = 1;
+                repeat (edges) @(posedge clk);
+                #0.02;
+                rst_n = 1;
+                repeat (2) @(posedge clk);
+                wait_sweep();
+                if (stop_clock) begin
+                    repeat (20) @(posedge clk);
+                    reg_clk_paused = 0;
+                    @(posedge reg_clk);
+                end
+                ack_watch = 0;
+            end
+        join
+        if (!done) fail($sformatf("access not completed after %s", ack_case));
+    endtask
+
+    // reg_rst_n falls just after csr_ack rises, for `width_ns` between two
+    // reg_clk edges or, with `stop_clock`, for 50 clk edges with reg_clk stopped.
+    // The requester then starts the access again.
+    task automatic register_reset_on_ack(bit write, bit [9:0] addr, bit [31:0] data, real width_ns, bit stop_clock,
+                                         output bit [31:0] rdata);
+        bit done;
+        realtime ack_time;
+        if (stop_clock)
+            ack_case = $sformatf("a register-side reset on the acknowledge of a %s, reg_clk stopped", access_name(write, addr));
+        else
+            ack_case = $sformatf("a register-side reset of %0.1f ns on the acknowledge of a %s", width_ns,
+                                 access_name(write, addr));
+        fork
+            begin
+                csr_access(write, addr, data, rdata, done, ack_time);
+                if (done) fail($sformatf("access completed across %s", ack_case));
+                ack_watch = 0;
+                csr_access(write, addr, data, rdata, done, ack_time);
+                if (!done) fail($sformatf("access started again after %s did not complete", ack_case));
+            end
+            begin
+                @(posedge csr_ack);
+                reg_clk_paused = stop_clock;
+                #0.02;
+                reg_rst_n = 0;
+                ack_watch = 1;
+                ack_first_edge = 1;
+                if (stop_clock) repeat (50) @(posedge clk);
+                else #(width_ns);
+                reg_rst_n = 1;
+                if (stop_clock) begin
+                    repeat (300) @(posedge clk);
+                    reg_clk_paused = 0;
+                end
+            end
+        join
+    endtask
+
+    string output_names[6] = '{"host_req_ready", "be_req_ready", "host_rsp_valid", "be_rsp_valid", "flush_valid",
+                               "release_valid"};
+
+    function automatic logic output_level(int which);
+        case (which)
+            0: return host_req_ready;
+            1: return be_req_ready;
+            2: return host_rsp_valid;
+            3: return be_rsp_valid;
+            4: return flush_valid;
+            default: return release_valid;
+        endcase
+    endfunction
+
+    // A core reset pulse of 0.2 ns between a falling clk edge at which output
+    // `which` is high and the next rising edge, which is sampled 50 ps before.
+    task automatic pulse_while_high(int which);
+        bit [31:0] p = page_at(3, 8'd200 + which, 21'h2a0);
+        bit [31:0] q = page_at(4, 8'd200 + which, 21'h2a1);
+        int waited = 0;
+        longint pulse_edge;
+
+        // a page that the reset must clear
+        host_write(p, 8'h0f, 6, 0, ST_ALLOC);
+        host_write(q, 8'h01, 6, 0, ST_ALLOC);
+        wait_idle();
+
+        // the output high and held
+        case (which)
+            0, 2: host_check(p, 8'hff, 0, ST_HIT);
+            1, 3: be_request(OP_READ_CHECK, p, 8'hff, 0, ST_HIT);
+            4: begin
+                flush_ready_percent = 0;
+                be_request(OP_FLUSH, q, 8'hff, 0, ST_HIT);
+            end
+            default: begin
+                be_request(OP_FLUSH, q, 8'hff, 0, ST_HIT);
+                wait_idle();
+                wait_queues_empty();
+                release_ready_percent = 0;
+                be_request(OP_INVALIDATE, q, 8'hff, 0, ST_HIT);
+            end
+        endcase
+        forever begin
+            @(negedge clk);
+            if (output_level(which) === 1'b1 && (which != 0 || host_req_valid) && (which != 1 || be_req_valid)) break;
+            if (++waited > 200) begin
+                fail($sformatf("%s never high for the reset pulse", output_names[which]));
+                return;
+            end
+        end
+        flush_ready_percent = 100;
+        release_ready_percent = 100;
+        flush_ready = 1;
+        release_ready = 1;
+
+        output_case = $sformatf("a 0.2 ns core reset pulse while %s was high", output_names[which]);
+        output_watch = 1;
+        pulse_edge = edge_count;
+        #(period_ns / 2.0 - 0.35);
+        rst_n = 0;
+        #0.2;
+        rst_n = 1;
+        #0.1;
+        if (output_level(which) !== 1'b0)
+            fail($sformatf("%s high at the first clk edge after %s", output_names[which], output_case));
+        repeat (3) @(posedge clk);
+        output_watch = 0;
+
+        // then a whole sweep, and the cache is empty
+        wait_sweep();
+        if (sweep_from <= pulse_edge) fail($sformatf("no reset sweep seen after %s", output_case));
+        host_check(p, 8'hff, 0, ST_MISS);
+        be_request(OP_READ_CHECK, q, 8'hff, 0, ST_MISS);
+        wait_idle();
+        csr_check(REG_STATUS, 32'h1);
+    endtask
+
+    task automatic run_reset_ack();
+        bit [31:0] value;
+        int edges[$] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 16, 40};
+
+        // rst_n on the acknowledge, released before or after the requester's next edge
+        foreach (edges[i]) begin
+            core_reset_on_ack(1, REG_HANDOFF, 9, edges[i], 0, value);
+            csr_read(REG_HANDOFF, value);
+            if (value != 9) fail($sformatf("HANDOFF_THRESHOLD reads %0d after %s, not 9", value, ack_case));
+            model.csr_settle(REG_HANDOFF, value);
+
+            core_reset_on_ack(1, REG_WINDOW, 32'h45, edges[i], 0, value);
+            csr_read(REG_WINDOW, value);
+            if (value != 32'h45) fail($sformatf("WINDOW reads %0h after %s, not 45", value, ack_case));
+            model.csr_settle(REG_WINDOW, value);
+
+            // the read is performed after the sweep, so it gives the reset value
+            csr_write(REG_HANDOFF, 9);
+            core_reset_on_ack(0, REG_HANDOFF, 0, edges[i], 0, value);
+            if (value != 4) fail($sformatf("HANDOFF_THRESHOLD read gave %0d across %s, not the reset value 4", value,
+                                           ack_case));
+        end
+
+        // rst_n on the acknowledge with reg_clk stopped through reset and sweep
+        core_reset_on_ack(1, REG_HANDOFF, 9, 50, 1, value);
+        csr_read(REG_HANDOFF, value);
+        if (value != 9) fail($sformatf("HANDOFF_THRESHOLD reads %0d after %s, not 9", value, ack_case));
+        model.csr_settle(REG_HANDOFF, value);
+        csr_write(REG_HANDOFF, 9);
+        core_reset_on_ack(0, REG_HANDOFF, 0, 50, 1, value);
+        if (value != 4) fail($sformatf("HANDOFF_THRESHOLD read gave %0d across %s, not the reset value 4", value,
+                                       ack_case));
+
+        // reg_rst_n on the acknowledge: the access is started again and the core keeps its settings
+        csr_write(REG_HANDOFF, 9);
+        model.csr_settle(REG_HANDOFF, 9);
+        for (int k = 0; k < 4; k++) begin
+            real width = k == 0 ? 0.5 : k == 1 ? 3.0 : 9.0;
+            register_reset_on_ack(1, REG_WINDOW, 32'h20 + k, width, k == 3, value);
+            csr_read(REG_WINDOW, value);
+            if (value != 32'h20 + k) fail($sformatf("WINDOW reads %0h after %s, not %0h", value, ack_case, 32'h20 + k));
+            register_reset_on_ack(0, REG_HANDOFF, 0, width, k == 3, value);
+            if (value != 9) fail($sformatf("HANDOFF_THRESHOLD read gave %0d across %s, not 9", value, ack_case));
+        end
+        csr_check(REG_HANDOFF, 9);
+        csr_check(REG_WINDOW, 32'h23);
+
+        // a core reset pulse between two clk edges on each transfer output
+        for (int which = 0; which < 6; which++) pulse_while_high(which);
+        csr_check(REG_ID, ID_VALUE);
+    endtask
+
+    // flush entries under a steady stream of requests of their page
+
+    // An entry may move 7 cycles after its push. Once it is the oldest and that
+    // old, a request issued at that edge can still pin it for 6 cycles, and it
+    // then takes one edge into the output register and one more to be seen at
+    // the port. The entry behind it is already old enough when the head moves,
+    // so it needs only the pin and the two edges after that.
+    localparam int PUSH_TO_OFFER = 7 + 6 + 2;
+    localparam int AHEAD_TO_OFFER = 6 + 2;
+
+    function automatic longint push_of(bit [31:0] lpn);
+        foreach (return_log[i])
+            if (return_log[i].opcode == OP_FLUSH && return_log[i].lpn == lpn) return return_log[i].issue + 3;
+        return -1;
+    endfunction
+
+    function automatic longint offer_of(bit [31:0] lpn, output longint taken);
+        taken = -1;
+        foreach (offer_log[i])
+            if (offer_log[i].lpn == lpn) begin
+                taken = offer_log[i].taken;
+                return offer_log[i].offered;
+            end
+        return -1;
+    endfunction
+
+    function automatic void check_offer(string name, string entry, longint push, longint offered, longint limit);
+        if (offered < 0) fail($sformatf("%s: %s's entry, pushed at edge %0d, never offered", name, entry, push));
+        else if (offered > limit)
+            fail($sformatf("%s: %s's entry offered %0d edges after its push, %0d edges past the bound", name, entry,
+                           offered - push, offered - limit));
+    endfunction
+
+    // FLUSH P, FLUSH Q in the next cycle, then requests of P every `spacing`
+    // cycles for 1500 cycles and INVALIDATE of Q every 50.
+    task automatic flush_pin_case(int kind, int spacing, int index);
+        string kinds[3] = '{"host READ_CHECK", "host WRITE hit", "back-end READ_CHECK"};
+        string name = $sformatf("%s of P every %0d cycles", kinds[kind], spacing);
+        bit [31:0] p = page_at(1, 8'd20 + index, 21'h300);
+        bit [31:0] q = page_at(5, 8'd20 + index, 21'h301);
+        longint slot[2] = '{-1, -1};
+        longint push_p, push_q, offer_p, offer_q, taken_p, taken_q;
+        int busy = 0;
+        int hits = 0;
+
+        host_write(p, 8'hff, 3, 0, ST_ALLOC);
+        host_write(q, 8'hff, 3, 0, ST_ALLOC);
+        wait_idle();
+        return_log.delete();
+        offer_log.delete();
+        log_on = 1;
+        be_request(OP_FLUSH, p, 8'h7f, 0, ST_HIT);
+        be_request(OP_FLUSH, q, 8'hff, 0, ST_HIT);
+        while (stimulus[1].size() > 0 || holding[1]) @(posedge clk);
+        repeat (3) @(posedge clk);
+
+        // Each port's requests are laid out cycle by cycle, and one that finds
+        // its cycle taken goes in the next free one.
+        for (int c = 0; c < 1500; c++) begin
+            if (c % spacing == 0) begin
+                int port = kind == 2 ? 1 : 0;
+                int at = slot[port] < c ? c : slot[port] + 1;
+                int gap = at - slot[port] - 1;
+                slot[port] = at;
+                case (kind)
+                    0: host_check(p, 8'hff, gap, ST_HIT);
+                    1: host_write(p, 8'h01 << (c % 8), 3, gap, ST_HIT);
+                    default: be_request(OP_READ_CHECK, p, 8'hff, gap, ST_HIT);
+                endcase
+            end
+            if (c % 50 == 0) begin
+                int at = slot[1] < c ? c : slot[1] + 1;
+                be_request(OP_INVALIDATE, q, 8'h00, at - slot[1] - 1);
+                slot[1] = at;
+            end
+        end
+        wait_idle();
+        wait_queues_empty();
+        log_on = 0;
+
+        push_p = push_of(p);
+        push_q = push_of(q);
+        offer_p = offer_of(p, taken_p);
+        offer_q = offer_of(q, taken_q);
+        check_offer(name, "P", push_p, offer_p, push_p + PUSH_TO_OFFER);
+        check_offer(name, "Q", push_q, offer_q, push_p + PUSH_TO_OFFER + AHEAD_TO_OFFER);
+        foreach (return_log[i])
+            if (return_log[i].opcode == OP_INVALIDATE && return_log[i].lpn == q) begin
+                if (return_log[i].status == ST_BUSY) busy++;
+                else hits++;
+                if (taken_q >= 0 && return_log[i].issue > taken_q && return_log[i].status != ST_HIT)
+                    fail($sformatf("%s: INVALIDATE of Q issued %0d edges after Q's entry was taken answered %s", name,
+                                   return_log[i].issue - taken_q, status_name(return_log[i].status)));
+            end
+        if (hits == 0) fail($sformatf("%s: every INVALIDATE of Q answered BUSY (%0d)", name, busy));
+        $display("PIN %s: P offered %0d edges after push, Q %0d; INVALIDATE of Q: %0d BUSY, %0d HIT", name,
+                 offer_p - push_p, offer_q - push_q, busy, hits);
+    endtask
+
+    // FLUSH P, then INVALIDATE P, sent again in the cycle after each BUSY. The
+    // first issues two edges before the push and each retry 6 edges after the
+    // one before, so no more than (PUSH_TO_OFFER + 2) / 6 + 1 issue before the
+    // entry is taken.
+    task automatic flush_retry_case();
+        bit [31:0] p = page_at(2, 8'd90, 21'h310);
+        int most_busy = (PUSH_TO_OFFER + 2) / 6 + 1;
+        int waited = 0;
+        longint push_p, offer_p, taken_p;
+
+        host_write(p, 8'hff, 3, 0, ST_ALLOC);
+        wait_idle();
+        return_log.delete();
+        offer_log.delete();
+        log_on = 1;
+        retry_page = p;
+        retry_left = 300;
+        retry_busy = 0;
+        be_request(OP_FLUSH, p, 8'hff, 0, ST_HIT);
+        be_request(OP_INVALIDATE, p, 8'hff);
+        while (retry_left > 0 && waited < 4000) begin
+            @(posedge clk);
+            waited++;
+        end
+        wait_idle();
+        wait_queues_empty();
+        log_on = 0;
+
+        push_p = push_of(p);
+        offer_p = offer_of(p, taken_p);
+        check_offer("INVALIDATE of P retried on BUSY", "P", push_p, offer_p, push_p + PUSH_TO_OFFER);
+        if (retry_busy >= 300) fail($sformatf("INVALIDATE of P answered BUSY %0d times in a row", retry_busy));
+        else if (retry_busy > most_busy)
+            fail($sformatf("INVALIDATE of P answered BUSY %0d times, more than %0d", retry_busy, most_busy));
+        foreach (return_log[i])
+            if (return_log[i].opcode == OP_INVALIDATE && taken_p >= 0 && return_log[i].issue > taken_p &&
+                return_log[i].status != ST_HIT)
+                fail($sformatf("INVALIDATE of P issued %0d edges after P's entry was taken answered %s",
+                               return_log[i].issue - taken_p, status_name(return_log[i].status)));
+        $display("PIN INVALIDATE of P retried: P offered %0d edges after push; %0d BUSY, then %s",
+                 offer_p - push_p, retry_busy, status_name(return_log[$].status));
+    endtask
+
+    task automatic run_flush_pin();
+        int index = 0;
+        for (int kind = 0; kind < 3; kind++)
+            for (int spacing = 1; spacing <= 6; spacing++) flush_pin_case(kind, spacing, index++);
+        flush_retry_case();
+    endtask
+
     task automatic run_test(string name);
         case (name)
             "workload": run_workload();
@@ -2015,14 +2452,18 @@ module roseburg_swc_tb;
             "errors": run_errors();
             "random": run_random();
             "write_through": run_write_through();
+            "reset_ack": run_reset_ack();
+            "flush_pin": run_flush_pin();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask
 
-    // watchdog
+    // watchdog, tighter for the short reset and pin runs
     initial begin
         real limit_us;
-        if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 400.0;
+        string name;
+        if (!$value$plusargs("test=%s", name)) name = "workload";
+        if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = name inside {"reset_ack", "flush_pin"} ? 100.0 : 400.0;
         #(limit_us * 1000.0);
         fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
         conclude();
@@ -2031,6 +2472,7 @@ module roseburg_swc_tb;
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("error_limit=%d", error_limit));
         rng_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
         if (rng_state == 0) rng_state = 1;
         model = new();
