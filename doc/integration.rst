@@ -455,24 +455,24 @@ inside the block, named by ``-reference_pin`` and chosen near the mean
 arrival of its clock at both corners. The timing models hide that register.
 A top that keeps the budgets must therefore add the arrival at the reference
 pin to each input delay and subtract it from each output delay, the late
-arrival for ``-max`` and the early one for ``-min``. For the layouts of
-releases 1.1 and 1.2 the SDC names ``g_bank[1].u_bank.g_entry[3].image_q[262]``
-for ``clk`` and ``u_csr.address_q[0]`` for ``reg_clk`` (release 1.0 named
-``u_csr.wdata_q[12]`` for ``reg_clk``), and their arrivals at release 1.2
-were as follows, in ps (run record Release 1.2; release 1.1's ``clk``
-arrivals were 0.2 to 0.4 ps earlier, its ``reg_clk`` arrivals the same):
+arrival for ``-max`` and the early one for ``-min``. For the layout of
+release 1.3 the SDC names ``u_crossbar.g_bank[3].payload[44]`` for ``clk`` and
+``u_csr.rdata_q[15]`` for ``reg_clk`` (releases 1.1 and 1.2 named
+``g_bank[1].u_bank.g_entry[3].image_q[262]`` and ``u_csr.address_q[0]``), and
+their arrivals at release 1.3 are as follows, in ps (run record Release 1.3):
 
 ===========  =========  ========  =========  ========
 Clock        SS, early  SS, late  FF, early  FF, late
 ===========  =========  ========  =========  ========
-``clk``      321.6      373.2     199.0      229.2
-``reg_clk``  139.6      161.9     87.7       100.7
+``clk``      337.6      390.3     209.1      239.5
+``reg_clk``  77.0       90.5      44.0       51.1
 ===========  =========  ========  =========  ========
 
 The models are timed with the SDC's 5% derates on cell and net delays. Their
 setup and hold arcs already hold the block's own derates, and their
 clock-to-output arcs hold none, so the SDC's derates bring both to the flat
-figures (within 1.0 ps at releases 1.1 and 1.2). Every output is launched by a flop, so the
+figures (within 1.0 ps at releases 1.1 and 1.2, and within 3.4 ps at
+release 1.3). Every output is launched by a flop, so the
 memories' 10% derate never falls on a clock-to-output arc.
 
 ``make handoff-readback SIGNOFF_RUN=build/signoff/NAME`` reads the views back

@@ -5,6 +5,32 @@ The drc check of the sign-off command runs the kit's deck on a sample of
 the die's windows of about 10 x 10 um, drawn from its seed. A window that no
 seed drew was not checked.
 
+Release 1.3
+-----------
+
+On the layout of release 1.3 (final DEF sha256 b14ac6a8..., the runs
+``full-10``, ``release-1.3`` and ``release-1.3-bars``) the whole runs used the
+default draw, and the check alone ran with seeds 2 and 3 on the development
+build of the same layout, one after the other, each with 4 cores, beside the
+release build::
+
+    signoff run signoff/roseburg_swc.toml --only drc --seed N -j 4 --out build/signoff/drc-1.3-seedN
+
+Each seed took 26 minutes by the check's own clock. Every run passed with the
+note "the deck ran on 173 of the die's 864 windows; --seed draws others".
+
+=================  =======  ===============================  =============  ===========
+Run                Verdict  Markers outside the stock rules  Stock markers  Stock rules
+=================  =======  ===============================  =============  ===========
+full-10            pass     0                                239,690        14
+drc-1.3-seed2      pass     0                                233,474        14
+drc-1.3-seed3      pass     0                                245,405        14
+=================  =======  ===============================  =============  ===========
+
+The stock markers of release 1.3 lie in 14 rules, where the draws of
+releases 1.1 and 1.2 found 15 to 17; which rules no longer appear was not
+traced. Seeds 4 to 8 were not run on this layout.
+
 Release 1.2
 -----------
 

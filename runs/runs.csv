@@ -38,3 +38,4 @@ signoff,32.0,0.0,3.7,0,0,40223,88350,release-1.2,2026-12-21
 place,9.2,0.0,26.5,0,,39817,86091,signoff_full-10,2026-12-22
 final,21.9,0.0,3.4,0,0,40229,87585,signoff_full-10,2026-12-22
 signoff,26.9,0.0,1.8,0,0,40229,87561,signoff_full-10,2026-12-22
+signoff,26.9,0.0,1.8,0,0,40229,87561,release-1.3,2026-12-22

@@ -20,9 +20,14 @@ L (`runs/layout.png` is the large one).
 ## Targets and results
 
 Every figure but the starting utilization comes from the layout of release
-1.3, which the flow builds from the RTL in `rtl/` of this commit (final DEF
+1.3, commit 1199a1b, which the flow builds from the RTL in `rtl/` (final DEF
 sha256 b14ac6a8...). "Sign-off" is the whole run `full-10` on that layout,
-which printed SIGNOFF PASS with `--record` (`runs/signoff_full-10.rst`).
+which printed SIGNOFF PASS with `--record` (`runs/signoff_full-10.rst`);
+`make release` on a clean checkout of that commit with an empty build folder
+rebuilt the same DEF and ran the whole run `release-1.3` and the run with
+the release bars `release-1.3-bars` (both printed SIGNOFF PASS with the same
+figures, `runs/release-1.3.rst`). Later commits change only documentation,
+`runs/` and the bench's notes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -73,12 +78,20 @@ and dual-issue figures are unchanged. The crossing entries of `rst_n` in
 `signoff/roseburg_swc.common.toml` name only the endpoints that each reason is
 true of: the core-side flops, the register side's synchronizer of `rst_n`
 (an entry of its own), and the register side's request and acknowledge flops,
-which the mended `csr_ack` logic reaches from both reset pins.
+which both reset pins reach through the synchronizers' test-mode bypass that
+synthesis merged into their clear (blocked with `test_mode` at 0).
 
-`make release` on a clean checkout with an empty build folder rebuilds
-release 1.3: the flow, the whole run, the own checks and the equivalence
-run, the run with the release bars, the hand-off views and their read-back
-(Building and testing below).
+Release 1.3 is commit 1199a1b. `make release` on a clean checkout of it
+with an empty build folder rebuilt the layout (the final DEF of `full-10`,
+byte for byte), ran the whole run `release-1.3`, the own checks and the
+equivalence run (EQUIVALENT), the run with the release bars
+`release-1.3-bars`, then `make handoff` and the views' read-back, in
+2 hours 11 minutes (`runs/release-1.3.rst`). Both sign-off runs printed SIGNOFF PASS
+(28 checks passed; the lock check, which found no lock folder beside the
+clean checkout, passed alone there once it was beside it), and
+`signoff/pending` is empty. The hand-off views read back in fresh timing sessions within 3.4 ps of
+sign-off's port slacks at both corners, and the workload on the final
+netlist gave the RTL's figures.
 
 ## Release 1.2
 
@@ -131,17 +144,21 @@ Closed:
   passed 10 of 10 in `full-10` (`runs/signoff_full-10.rst`)
 - timing met in both modes at all three corners, setup with +26.9 ps against
   the +15 ps goal; hold +1.8 ps at func FF
-- DRC: the sign-off drc check passed in `full-10` with the note "the deck ran
-  on 173 of the die's 864 windows; --seed draws others" and 239,690
-  markers in 14 rules that stock blocks break too, not judged, and 0 markers
-  outside them
+- DRC: the sign-off drc check passed in `full-10`, `release-1.3` and
+  `release-1.3-bars` with the note "the deck ran on 173 of the die's 864
+  windows; --seed draws others" and 239,690 markers in 14 rules that stock
+  blocks break too, not judged, and 0 markers outside them; seeds 2 and 3
+  passed the same way
 - static drop within 2.5% per rail from the bump sites; the power split and
   the macros' double count are in the specification's Power section
 - own checks (scan shift, four-state reset, SLVT share, SRAM clock lead,
   floorplan, spare cells and scan targets, withdrawn macro, feed points
   against the bump plan, layout gate, cell breakdown, hold breakdown, timing
   correlation), each shown failing on a bad input
-- continuous integration runs the function checks beside the layout flow
+- continuous integration runs the function checks beside the layout flow;
+  on a clean checkout of commit 1199a1b with an empty HOME it passed in 18
+  minutes (function branch 15, layout branch 17), and its final DEF has the
+  signed-off digest
 
 Open, and what each rests on:
 
@@ -163,18 +180,21 @@ Open, and what each rests on:
   functionally false after the flops have cleared, but are timed as ordinary
   paths with no exception, and are met.
 - The drc check samples windows: each run checks 173 of the die's 864,
-  drawn from its seed, so a window that no seed drew was not checked
-  (`runs/drc_windows.rst`, for releases 1.1 and 1.2); release 1.3's layout
-  was checked with the default seed only.
+  drawn from its seed, so a window that no seed drew was not checked; release
+  1.3's layout passed with the default draw and seeds 2 and 3
+  (`runs/drc_windows.rst`).
 - The hold cells on port inputs, the largest class left, come from the input
   constraints: every input has a minimum delay of 0 from the mean clock
   arrival, and the registers behind them are clocked later. A minimum input
   delay that chip integration confirms would remove them; the interface's
   constraints were not changed (`runs/hold_cells.rst`).
-- Mutants survive as misses of the bench (`tb/README.rst`; two of 30 in the
-  mutants check of `full-10`), and the sign-off rtl check rests 4 of 65,787
-  compare points on 20,000 random cycles, which the own equivalence run
-  proves.
+- Mutants survive as misses of the bench: of the check's draw of 30, mutant
+  18 in every run, 23 wherever the check's proof left it undecided
+  (`release-1.3`, `release-1.3-bars`; `full-10` proved it equivalent), and 5,
+  which only `+test=write_through` catches, at the release bars; 109 of the
+  20 control mutants (`tb/README.rst`). The sign-off rtl check rests 4 of
+  65,787 compare points on 20,000 random cycles, which the own equivalence
+  run proves.
 - The flow reads 4 of the 100 worst setup endpoints, bank response
   registers behind an SRAM, 5.0 to 5.4 ps worse than sign-off; the cause was
   not traced (`runs/signoff_full-10.rst`).
@@ -243,9 +263,10 @@ targets:
 | `make release` | `make signoff`, the run with the release bars (into `build/signoff/release/`), `make handoff` and the read-back against the first run |
 
 `build/` should be a link to a folder outside the checkout, since a full
-build takes a few gigabytes. On 15 cores, `make release` took 1 hour 42
-minutes for release 1.2, with the CI dry run beside its first 17 minutes (2
-hours 28 minutes for release 1.1, three and a half hours for release 1.0). A
+build takes a few gigabytes. On 15 cores, `make release` took 2 hours 11
+minutes for release 1.3, with two drc seed runs beside its first hour (1
+hour 42 minutes for release 1.2, 2 hours 28 minutes for release 1.1, three
+and a half hours for release 1.0). A
 whole sign-off run at 8 jobs needs up to 26 GB of memory and the netlist
 bench of `make handoff` up to 29 GB, so no other large job should run beside
 either.
